@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. R1 to R15
+are the faults that review showed, and C1 to C5 the cases of a second review, each of
+which held for the plan. The fixes are in the specification. A run marked planned does
+not exist yet. The bench runs are ``sustained``, ``id_order``, ``same_address``,
+``refresh_postpone``, ``drain_refresh``, ``full_resources``, ``unknown_tag``,
+``reset_traffic``, ``reset_minimum``, ``id_both_ports``, ``one_id`` and
+``link_collision``. Every bench run carries the scoreboard (each accepted request issues
+and releases exactly once, per-ID order) and the lane assertions (no two commands to one
+address with a write in flight together, no command to a closed bank, scheduler queue
+never above ``WINDOW_DEPTH`` + 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The window was written when a command left. A write then a read of one address
+       on an idle bank, one cycle apart, let the read pass while the write sat in the
+       issue register.
+     - serious
+     - The window entry is allocated when the slot is granted.
+     - planned: ``same_address`` (0 to 3 cycles apart)
+   * - R2
+     - Drained entries were not compared with the window. A write and a read of one
+       address deferred behind a refresh drained back to back and were in flight
+       together.
+     - serious
+     - Every drained entry is compared with the window. On a hit it goes back to its
+       queue (the rewind of C1, which replaced the first fix's hold register).
+     - planned: ``same_address``
+   * - R3
+     - A drain advanced its queue before its slot was known. A REFpb or a filling
+       window took the slot and the entry was lost, so its ID never released again.
+     - serious
+     - The slot is granted one cycle ahead, and a drain is picked only with the slot and
+       a free window entry.
+     - planned: ``drain_refresh``, pipeline model (``make model``)
+   * - R4
+     - A request checked in cycle c left at c+2, after its bank's REFpb took the slot at
+       c+1, into a bank under refresh.
+     - serious
+     - Slots leave in grant order, and the bank is closed for the check and the drain
+       from the REFpb's grant.
+     - planned: ``drain_refresh`` (a request in each cycle around the REFpb)
+   * - R5
+     - Links in the tag SRAMs needed up to four writes a cycle on one write port when
+       two tails sat in one SRAM.
+     - serious
+     - Links and the tail table are flops. Each record is written once, at allocation.
+     - planned: ``link_collision``, first synthesis cell count
+   * - R6
+     - One ID released at most every other cycle, because its successor came from the
+       record read, so a one-ID stream ran at half rate.
+     - serious
+     - Links in flops, the second release may take the first's successor, and
+       consecutive tags of one ID sit in different SRAMs.
+     - planned: ``one_id``, one-ID phase of ``sustained``
+   * - R7
+     - Ports took transfers while their logic was in reset, and after ``rst_n`` alone
+       the register port acknowledged a write that was never loaded.
+     - serious
+     - Ready and ``csr_ack`` are low while either reset is asserted. Each reset is
+       synchronized into the other domain, and crossing ends are reset while either is.
+     - planned: ``reset_traffic``, ``reset_minimum``
+   * - R8
+     - Gated registers missed the synchronous reset, so window valid bits survived reset
+       as phantom entries, and were X from power-up.
+     - serious
+     - The clock-gate wrapper ORs the reset into the enable.
+     - planned: ``reset_traffic``, four-state simulation
+   * - R9
+     - The ordering partition did not fit its first outline. Its flops alone needed
+       almost all of the cell area planned.
+     - serious
+     - Sizing from flops, other cells and 15% growth. Outlines of about 156 x 78 um
+       (ordering) and 480 x 150 um (top), derived again after the first synthesis.
+     - planned: first synthesis area report, floorplan check
+   * - R10
+     - The tail clear lands a cycle after the release, so an allocation in between
+       linked behind a released tag and stayed blocked.
+     - minor
+     - A tail counts as live only if it was not released in this cycle or the two
+       before.
+     - planned: ``link_collision``, pipeline model (``make model``)
+   * - R11
+     - Two requests of one ID on different ports could be allocated out of order when
+       the older one's lane was full.
+     - minor
+     - Allocation in acceptance order, and both ports stall together.
+     - planned: ``id_both_ports``
+   * - R12
+     - ``rst_n`` alone left refresh debt and old completions outside the tile, and an old
+       completion could release a reused tag early.
+     - minor
+     - Integration rule that ``rst_n`` goes with the schedulers' reset. An unknown
+       completion is dropped and sets ``STATUS``.
+     - planned: ``unknown_tag``
+   * - R13
+     - The scheduler queue did not count a REFpb, so a forced refresh with a full window
+       needed one entry more.
+     - minor
+     - Integration rule of a queue of ``WINDOW_DEPTH`` + 1, with one REFpb outstanding
+       per lane (C3).
+     - planned: scheduler model assertion in every run, ``refresh_postpone``
+   * - R14
+     - ``csr_rst_n`` alone sent the reset hash across while requests of the old hash were
+       in flight.
+     - minor
+     - ``csr_rst_n`` alone no longer changes the active configuration (C5).
+     - planned: ``reset_traffic``
+   * - R15
+     - The IR split gave the top too small a share, while the bump-fed top mesh carries
+       most of the drop.
+     - minor
+     - 2.5% for the top and 0.5% for each partition, with the bumps given to sign-off as
+       source points.
+     - planned: static IR in sign-off at every level
+   * - C1
+     - A read, a write and a read of one address drain back to back from one bank. The
+       write hits the first read and is held, but the second read was already picked,
+       meets only the first read and overtakes the write. With a busy hold register the
+       second read, or another bank's drain, was lost.
+     - serious
+     - No hold register. A drained entry that hits goes back to its slot (head and
+       count rewound), a same-bank drain picked behind it is cancelled, and its window
+       entry is freed.
+     - planned: ``same_address``, pipeline model (``make model``)
+   * - C2
+     - A bank's only entry, a write, is picked, and in the next cycle a read of the same
+       address is checked. The queue is empty and the write's address is not yet in the
+       window, so the read passes.
+     - serious
+     - The check defers a request while a drain of its bank is in flight, and the queue
+       counts the drained slot as used until the compare.
+     - planned: ``same_address``
+   * - C3
+     - REFpb commands were not tracked. A forced REFpb waiting on a busy bank, followed
+       by more REFpbs a few cycles apart, overflowed a scheduler queue sized for the
+       window plus one, and the duration counted from the grant could reopen the bank
+       early.
+     - serious
+     - ``cplN_refresh`` marks each REFpb's issue. No REFpb is granted while the previous
+       one waits, and the duration counts from the pulse, with the bank closed from the
+       grant.
+     - planned: ``refresh_postpone``, scheduler model assertion
+   * - C4
+     - A deferred request waited without bound while a steady stream of passing requests
+       took every slot and every freed window entry, blocking its AXI ID.
+     - serious
+     - After ``DRAIN_STARVE_LIMIT`` (8) slots lost by a waiting drain, the drain
+       outranks the checked request for one slot. The rotating pick covers every bank.
+     - planned: ``drain_refresh``
+   * - C5
+     - ``csr_rst_n`` alone in mid-traffic brought back the reset masks, which then
+       became active and remapped live addresses, with no error.
+     - serious
+     - The active configuration lives in the ``clk`` domain and survives ``csr_rst_n``.
+       The register side reloads from it, and the hash changes only on a commit.
+     - planned: ``reset_traffic`` (reads after the reset return the written data)

@@ -1,0 +1,119 @@
+=================================
+Queich-RRD integration rules
+=================================
+
+The tile keeps its own guarantees only if its neighbours keep the rules below. Each
+rule gives its reason, so that a change on either side can be judged against it. The
+ports and their behaviour are in the interface document (*Queich-RRD interface*).
+
+
+Reset
+=====
+
+- ``rst_n`` must be asserted together with the reset of the four pseudo-channel
+  schedulers. A reset of the tile alone loses the window, the deferred queues and the
+  refresh state, while the schedulers still hold commands and owe completions and
+  refreshes. An old completion arriving after the reset would be taken as an unknown
+  tag, and if its tag had been reused it could release a new request early.
+- Each reset, alone or together with the other, must be asserted for at least
+  8 ``csr_clk`` periods (80 ns) with both clocks running. The length is derived in the
+  specification. The synchronizers assert the reset synchronously, so a reset with a
+  stopped clock does nothing.
+- After ``rst_n`` the tile raises ``reqN_ready`` only once the configuration is loaded.
+  The network must wait for ready, not for a fixed time.
+- After either reset, the register master must wait for ``csr_ack``, which follows the
+  reload (within 32 ``csr_clk`` periods).
+
+
+Schedulers
+==========
+
+- Each scheduler must take one command a cycle from its lane without a ready, and its
+  queue must hold at least ``WINDOW_DEPTH`` + 1 commands (33 with the planned depth).
+  Every non-refresh command holds a window entry from before it leaves until its
+  completion returns, so at most ``WINDOW_DEPTH`` of them can be in the scheduler. At
+  most one REFpb per lane is outstanding, because the next one waits for
+  ``cplN_refresh``.
+- A REFpb (``cmdN_refresh`` 1) must be issued to its bank once the bank can be closed,
+  and ``cplN_refresh`` must pulse for one cycle when it is issued. The tile counts the
+  refresh duration from that pulse, so the pulse must not come early.
+- Commands of one bank arrive in acceptance order and a REFpb arrives after every
+  command the tile sent to its bank before it. The scheduler may reorder across banks,
+  and within a bank it may reorder only commands that do not share an address, since
+  the tile never sends two commands to one address with a write while either is in
+  flight.
+
+
+Completion contract
+===================
+
+- Each non-refresh command's tag returns exactly once, on ``cplN_valid`` and
+  ``cplN_tag`` of the lane that sent it, in any order and at any time after the command.
+- ``cplN_refresh`` pulses exactly once per REFpb issued, and never otherwise.
+- A broken contract has these outcomes, none of which the tile can repair:
+
+  - A tag that never returns holds its window entry and stalls its AXI ID's releases
+    for good. A hash commit then never applies.
+  - A tag returned on another lane or returned twice is dropped and sets ``STATUS``.
+    If the tag was reused meanwhile on the same lane, the second return completes the
+    new request early, and no check can see it.
+  - A missing ``cplN_refresh`` stops refresh on that lane and leaves the bank closed.
+
+
+Release consumer
+================
+
+The read data buffer must take up to two releases a cycle, since the release ports have
+no ready. The write flag and ``wbuf`` of each release come back as they were in the
+request.
+
+
+Register master
+===============
+
+- The master keeps the four-phase handshake and holds ``csr_write``, ``csr_addr`` and
+  ``csr_wdata`` from raising ``csr_req`` until ``csr_ack`` rises.
+- Masks are written first, then ``HASH_COMMIT``. The master must not write a mask while
+  ``HASH_COMMIT`` reads 1. A commit stops both request ports until every outstanding
+  tag has been released, so it belongs in a quiet period.
+- Staged masks that were never committed become active after ``rst_n``, because the
+  ``clk`` side reloads the staged values. Software that leaves staged masks different
+  from the committed ones across ``rst_n`` remaps memory.
+- ``REFRESH_INTERVAL``, ``REFRESH_DURATION`` and ``POSTPONE_LIMIT`` must be set to the
+  memory's per-bank refresh interval, per-bank refresh time and allowed postponement,
+  counted in ``clk`` cycles. The reset values (207, 136, 8) suit 850 MHz.
+
+
+Clocks and scan
+===============
+
+- ``clk`` is 850 MHz (1.176 ns) and ``csr_clk`` 100 MHz (10 ns), with no phase relation
+  between them.
+- In shift mode both clocks run at 10 ns, ``scan_en`` is 1 and both resets are held
+  inactive. In functional mode ``scan_en`` must be 0.
+- The tile has 9 chains. Chains 0 to 7 run through the top's ``clk`` flops, the four
+  redirectors and the ordering partition. Chain 8 holds the ``csr_clk`` flops. The chip's
+  scan controller must shift chain 8 on ``csr_clk``.
+
+
+Port budgets
+============
+
+The tile is timed with these external delays from the rising edge of the port's clock.
+Every port is driven by a BUFx2 (RVT) and loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+   * - Request inputs and ``reqN_ready``
+     - 530 ps
+   * - Command outputs and completion inputs
+     - 470 ps
+   * - Release outputs
+     - 590 ps
+   * - Register port
+     - 40% of 10 ns (4.0 ns)
+   * - Scan ports in shift mode
+     - 40% of 10 ns (4.0 ns)

@@ -1,0 +1,910 @@
+========================
+Queich-RRD specification
+========================
+
+Queich-RRD is one tile of the HBM3 memory controller. It serves four pseudo-channels
+(two channels), takes up to two requests a cycle from the network, hashes each address
+to a pseudo-channel and bank, and hands the request to that pseudo-channel's command
+scheduler. Requests that would meet a bank under per-bank refresh, or an earlier
+request to the same address with a write on either side, are held back in deferred
+queues. Completions come back from the schedulers, and the tile releases them to the
+read data buffer in per-ID order. The tile runs at 850 MHz (1.176 ns) in ASAP7 and is
+repeated 48 times, so we plan it dense.
+
+This document is the plan of record. The port and register behaviour that a testbench
+checks is in *Queich-RRD interface*, and the rules the tile puts on its neighbours are
+in *Queich-RRD integration rules*. The RTL is not frozen. Every outline and partition
+budget below is an estimate until the first synthesis replaces it.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Top
+     - ``queich_rrd``
+     - 1
+     - 8,000
+     - none of its own
+   * - Redirector partition
+     - ``rrd_redirector``
+     - 4 (``u_redirector_0`` to ``u_redirector_3``, lane N)
+     - 23,000 each
+     - 4 x ``fakeregfile_64x64`` (deferred queues)
+   * - Ordering partition
+     - ``rrd_ordering``
+     - 1 (``u_ordering``)
+     - about 30,000 expected (18,000 in the first plan)
+     - 4 x ``fakeregfile_128x64`` (tag records)
+
+The sizing parameter is ``WINDOW_DEPTH`` of the redirector, 32 in this plan. It is set
+once within 16 to 48 after the first synthesis, to bring the redirector nearest 23,000
+cells. Each pseudo-channel still takes and issues one request a cycle at any depth. The
+depth only sets how much is in flight before backpressure.
+
+
+Request word and address map
+============================
+
+A request is one 64-bit word on ``req0_data`` or ``req1_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:0
+     - byte address
+   * - 46
+     - write (1) or read (0)
+   * - 55:47
+     - write-buffer pointer (``wbuf``), carried to the command and to the release
+   * - 63:56
+     - AXI ID
+
+The address is decoded in 32-byte units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Field
+   * - 4:0
+     - not read (byte inside one access)
+   * - 9:5
+     - column
+   * - 13:10
+     - bank (bank group = bank[3:2], bank in group = bank[1:0])
+   * - 15:14
+     - pseudo-channel
+   * - 31:16
+     - row
+   * - 45:32
+     - not read (the tile is selected upstream)
+
+The hash uses six 16-bit masks. ``HASH_MASK_0`` to ``HASH_MASK_3`` belong to bank bits
+0 to 3 and ``HASH_MASK_4`` and ``HASH_MASK_5`` to pseudo-channel bits 0 and 1. Each
+hashed bit is the address bit XORed with the parity of the row ANDed with its mask::
+
+   bank[j] = addr[10 + j] ^ ^(row & HASH_MASK_j)        j = 0..3
+   pc[k]   = addr[14 + k] ^ ^(row & HASH_MASK_(4 + k))  k = 0..1
+
+Row and column pass unchanged. Because the row travels with the request, the mapping
+is a bijection for any masks. The hashed pseudo-channel selects the lane, and the
+hashed bank is the bank on the command lane. With all masks zero (the reset value) the
+hash is the identity.
+
+
+Pipeline
+========
+
+Cycles count from acceptance in cycle 0. The table gives an uncontended request to an
+idle bank with credits and a free tag on hand.
+
+.. list-table:: Request path
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - top, port
+     - ``reqN_valid`` and ``reqN_ready`` high, word captured in the port register (or its
+       skid entry) at the end of the cycle
+   * - 1
+     - top, front end
+     - hash, tag attach, allocation registered toward ``u_ordering``, lane select,
+       write into the lane's dispatch buffer
+   * - 2
+     - top to redirector
+     - dispatch head drives the redirector's request inputs and spends a credit, written
+       into the redirector's input buffer at the end of the cycle
+   * - 3
+     - redirector, check
+     - check against refresh, bank queue and window, slot grant, window entry allocated,
+       issue register loaded
+   * - 4
+     - redirector, issue
+     - command register loaded at the end of the cycle
+   * - 5
+     - command lane
+     - ``cmdN_valid`` high with the command
+
+An uncontended request therefore reaches its lane 5 cycles after acceptance. The
+specification's bound is 7, which leaves two cycles for a repeater stage on the
+dispatch wires if the floorplan needs one.
+
+.. list-table:: Completion and release path (unblocked tag, no contention)
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - c
+     - lane
+     - ``cplN_valid`` high, tag registered on entry to the redirector
+   * - c+1
+     - redirector
+     - tag compared with the window, entry freed, ``done_valid`` registered
+   * - c+2
+     - top
+     - repeater register toward ``u_ordering``
+   * - c+3
+     - ordering
+     - done bit set
+   * - c+4
+     - ordering
+     - release pick, record read, successor unblocked, tag freed
+   * - c+5
+     - ordering
+     - record data loaded into the release registers
+   * - c+6
+     - release port
+     - ``relN_valid`` high
+
+The release latency is the design's value and not part of the contract. The contract is
+the per-ID order and the throughput.
+
+.. list-table:: Targets the testbench measures
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured over
+   * - ``requests_per_kcycle``
+     - at least 1,900
+     - the sustained workload, refresh running
+   * - ``releases_per_kcycle``
+     - at least 1,900
+     - the whole sustained run, including its one-ID phase
+   * - ``pass_latency_cycles``
+     - at most 7
+     - largest port-to-lane latency of an uncontended request to an idle bank
+
+
+Front end
+=========
+
+The front end is the top level's own logic. It holds the port registers, the hash, tag
+attach and allocation, the dispatch buffers, the refresh timers, the register block and
+its crossings, the reset synchronizers and the repeater registers.
+
+Ports and ready
+---------------
+
+- Each port has a register and one skid entry. Port 0 is older than port 1 in the same
+  cycle.
+- ``req0_ready`` and ``req1_ready`` are one flop output and are always equal, so both
+  ports stall together. Ready is high in a cycle only if, at the end of the cycle
+  before, each port had room for one more request, the configuration was loaded, no hash
+  commit was waiting, and neither the synchronized ``rst_n`` nor the partitions' reset
+  pipeline was asserted.
+
+Tag attach and allocation
+-------------------------
+
+- Requests are processed in acceptance order, up to two a cycle. When one cannot go (no
+  usable free tag, or its lane's dispatch buffer full), it and every younger request
+  wait. This keeps tags, allocations and lanes in acceptance order, so a full lane can
+  never reorder two requests of one ID.
+- Free tags come from a 4-entry buffer per tag SRAM k (tags with ``tag[8:7] == k``),
+  filled by the ordering partition's free supply.
+- An allocation takes a tag from an SRAM other than ``last_sram[id]``, a per-ID table of
+  the SRAM of that ID's last allocated tag (256 entries of 2 bits). Two allocations in
+  one cycle take tags from two different SRAMs. Among the permitted SRAMs with a tag on
+  hand, a rotating pick starts after the SRAM used last, so the SRAMs are used evenly.
+  Tags leave each buffer in the order they were offered.
+- The allocation (``allocN_valid``, tag, ID, write flag, ``wbuf``) is registered toward
+  ``u_ordering``. ``alloc0`` is the older of two.
+
+Dispatch and credits
+--------------------
+
+- Each lane has a two-entry dispatch buffer whose head register drives the redirector's
+  request inputs, so two requests for one pseudo-channel in a cycle go one a cycle.
+- The front end holds 4 credits per lane, spends one per request sent, and regains one
+  per ``req_credit`` pulse from the redirector. The 4 credits match the redirector's
+  4-entry input buffer and cover the credit loop at one request a cycle.
+
+Refresh timers
+--------------
+
+There is one timer per pseudo-channel. Timer i first fires
+floor((i + 1) x ``REFRESH_INTERVAL`` / 4) cycles after the configuration is loaded, then
+every ``REFRESH_INTERVAL`` cycles. The quarter-interval stagger keeps the four lanes
+from refreshing together. Each due is a registered one-cycle pulse on the lane's
+``refresh_due``. A new interval written later is used from each timer's next reload.
+
+Outstanding tags and hash commit
+--------------------------------
+
+- The outstanding count is allocations minus releases.
+- A hash commit lowers ready in the cycle after it reaches the ``clk`` side. The new
+  masks apply once the port registers, skids and dispatch buffers are empty and no tag is
+  outstanding, and ready rises again in the next cycle. Requests accepted before ready
+  fell use the old hash, those accepted after use the new one.
+
+Repeaters and status
+--------------------
+
+- Each redirector's ``done_valid`` and ``done_tag`` are registered once in the top on
+  their way to ``u_ordering``, because the four redirectors span the tile's width.
+- The redirectors' ``unknown_tag`` pulses set the sticky ``STATUS`` bits on the ``clk``
+  side, and the bits are copied to the register side.
+
+
+Redirector partition
+====================
+
+The redirector holds one lane. It checks each request against the banks under refresh,
+its bank's deferred queue and the in-flight window, and either grants it the lane or
+defers it into the bank's queue. It drains the queues, picks the banks to refresh, and
+turns completions into outgoing tags.
+
+.. list-table:: ``rrd_redirector`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - clock, synchronous active-low reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - in, in, out
+     - scan (``scan_out`` tied 0 in RTL, chains stitched in layout)
+   * - ``req_valid``, ``req_bank``, ``req_row``, ``req_column``, ``req_write``,
+       ``req_wbuf``, ``req_tag``
+     - 1, 4, 16, 5, 1, 9, 9
+     - in
+     - request from the dispatch head
+   * - ``req_credit``
+     - 1
+     - out
+     - registered pulse per entry leaving the input buffer
+   * - ``refresh_due``
+     - 1
+     - in
+     - one-cycle pulse from the lane's timer
+   * - ``cfg_refresh_duration``, ``cfg_postpone_limit``
+     - 8, 4
+     - in
+     - quasi-static, registered on entry
+   * - ``done_valid``, ``done_tag``
+     - 1, 9
+     - out
+     - tag of a completion that freed a window entry, registered
+   * - ``unknown_tag``
+     - 1
+     - out
+     - registered pulse, a completion hit no window entry
+   * - ``cmd_valid``, ``cmd_refresh``, ``cmd_bank``, ``cmd_row``, ``cmd_column``,
+       ``cmd_write``, ``cmd_wbuf``, ``cmd_tag``
+     - 1, 1, 4, 16, 5, 1, 9, 9
+     - out
+     - command register
+   * - ``cpl_valid``, ``cpl_tag``, ``cpl_refresh``
+     - 1, 9, 1
+     - in
+     - completion and REFpb issue pulse, registered on entry
+
+.. list-table:: ``rrd_redirector`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``WINDOW_DEPTH``
+     - 32 (16 to 48)
+     - in-flight window entries
+   * - ``REFRESH_LEAD``
+     - 4
+     - cycles a chosen bank is held before its REFpb can be granted
+   * - ``DRAIN_STARVE_LIMIT``
+     - 8
+     - slots a waiting drain can lose before it outranks the checked request
+
+Input buffer and credits
+------------------------
+
+The input buffer has 4 entries, and its head is the check stage's request. An entry
+leaves when it is granted or deferred, and ``req_credit`` pulses in the next cycle. A
+head that stalls (window full, queue full, slot lost) stays and is checked again in the
+next cycle, and nothing younger overtakes it.
+
+Lane slot
+---------
+
+The lane carries one command a cycle and has no ready. The slot that loads the command
+register at the end of cycle t+1 is granted in cycle t to exactly one of:
+
+1. a REFpb,
+2. the checked request,
+3. a drain.
+
+Priority is in that order, except under the starvation rule. A checked request and a
+drain also need a free window entry, because the entry is allocated at the grant. A
+REFpb needs none.
+
+Check
+-----
+
+In cycle t the head of the input buffer is deferred if any of these holds:
+
+- its bank is closed (a REFpb granted and its duration not yet ended),
+- its bank queue is not empty,
+- a drain of its bank is in flight (picked in t-1 and being compared in t),
+- it hits a window entry, which means same bank, row and column, an entry whose address
+  is known, and a write on either side.
+
+A deferred request is written into its bank queue and sets the blocking flag on every
+window entry it hits. If the bank queue is full, the head stalls instead. A queue counts
+as full when its count plus a drain of that bank in flight reaches 16, because the
+drained entry keeps its slot until it has passed its compare.
+
+Otherwise the request asks for the slot. If granted, it is given a window entry with its
+address known at the end of t, moves to the issue register, and loads the command
+register at the end of t+1. If not granted, it stays.
+
+Because a request passes only with an empty queue and no drain of its bank in flight,
+and queues drain in order, the lane carries the commands of one bank in acceptance
+order.
+
+In-flight window
+----------------
+
+- ``WINDOW_DEPTH`` entries of {valid, address known, bank, row, column, write, tag,
+  blocking}.
+- An entry is allocated at the grant, taking the lowest free entry. No separate
+  in-flight count is needed.
+- An entry is freed when a completion's tag matches it, or when its drain fails the
+  compare or is cancelled.
+- A full window stalls the check and the drain. It never drops a command.
+
+Deferred queues
+---------------
+
+- One SRAM per bank group, 16 entries per bank, at address {bank[1:0], slot}.
+- An entry holds row, column, write flag, ``wbuf`` and tag.
+- Head, tail and count per bank are flops.
+- The SRAM read data is registered inside the macro and valid in the cycle after the
+  read. A read and a write of one address in one cycle return the old data. The
+  queue rules above never read and write one slot in one cycle.
+
+Drain pick, compare and rewind
+------------------------------
+
+Eligible banks have a count above 0, are not closed, and have no blocking window entry.
+The pick is a lowest-set-bit pick with a rotating start just after the last picked bank
+(mask the vector above the start and pick, and pick the whole vector when that is
+empty), so every eligible bank is picked within 16 drains. A drain is picked only in a
+cycle whose slot is granted to it.
+
+.. list-table:: Drain of bank b picked in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - t
+     - SRAM read at {b[1:0], head}, head + 1, count - 1, window entry allocated with
+       its address unknown
+   * - t+1
+     - SRAM data compared with every window entry whose address is known. Pass: the
+       entry takes its address and tag, and the command register loads at the end of
+       t+1. Hit: see below.
+   * - t+2
+     - the command is on the lane
+
+On a hit in t+1 no command is loaded and that slot is lost. The drained entry's window
+entry is freed, every hit entry gets its blocking flag, the bank's head is set back to
+the drained entry's slot and its count gets the entry back. If the slot of t+1 went to
+another drain of the same bank, that drain is cancelled by the same rewind. Its head
+and count change is undone, it loads nothing at t+2, and its window entry is freed then.
+A deferred write into the same bank in t+1 still adds its entry at the tail. Both
+entries keep their places, so the bank's order is kept, and the bank stays out of the
+pick until the blocking entries complete. There is no hold register.
+
+Starvation rule
+---------------
+
+A counter counts the slots in which an eligible drain lost to the checked request. When
+it reaches ``DRAIN_STARVE_LIMIT``, the drain outranks the checked request for one slot
+(a REFpb still goes first). The counter clears on every drain grant. With the rotating
+pick, a deferred request therefore issues within a bounded number of slots while other
+traffic passes.
+
+Refresh picker
+--------------
+
+- ``refresh_due`` adds one to the pending count, which saturates at 15.
+- ``round_mask`` marks the banks refreshed in this round and clears once all 16 are
+  set.
+- When pending is above 0 and no next bank is held, the candidates are the banks not in
+  ``round_mask`` and not closed. An idle candidate (queue count 0 and no window entry of
+  that bank) is taken first, with a rotating lowest-set-bit pick. If none is idle, the
+  refresh is postponed unless pending has reached ``cfg_postpone_limit``, in which case
+  the candidate with the smallest queue count is taken (ties go to the lowest bank).
+- The chosen bank is held in the next-bank register, and the lead counter loads
+  ``REFRESH_LEAD`` and counts down.
+- A REFpb is granted once the lead has expired and no earlier REFpb of this lane is
+  still waiting for ``cpl_refresh``. At the grant the bank is closed, pending drops by
+  one, the bank's ``round_mask`` bit is set and the next bank is released.
+- The REFpb command has ``cmd_refresh`` 1, ``cmd_bank`` the bank, and every other field
+  0.
+- At ``cpl_refresh`` (registered on entry) the bank's duration counter loads
+  ``cfg_refresh_duration`` and counts down. The bank reopens when it reaches 0, so with
+  the pulse at the pin in cycle c the first check that sees the bank open is in cycle
+  c + ``REFRESH_DURATION`` + 2. Each bank has its own counter, and several banks may be
+  in their duration at once.
+- Commands granted before a REFpb leave before it on the lane, and nothing checked or
+  drained after the grant can reach the bank, because it is closed from the grant.
+
+The next-bank and lead registers are where the expected refresh erratum change will
+attach. This design does not divert requests during the lead.
+
+Pickers
+-------
+
+Every lowest-set-bit pick uses ``rrd_lsb_pick``. It exists in two forms, the
+two's-complement isolate (``request & -request``) and a gate cascade, and either may
+serve the refresh and drain pickers. A formal proof compares the two. Both forms and the
+idea of proving them equal follow *introductory formal verification tutorial using the
+PriorityPicker* (Libre-SOC bug tracker, comments 3 to 8).
+
+Completions
+-----------
+
+A completion tag, registered on entry, is compared with every window entry whose address
+is known. A match frees the entry and sends ``done_valid`` and ``done_tag`` one cycle
+later, at most one a cycle. A completion that matches nothing is dropped, and
+``unknown_tag`` pulses. ``cpl_valid`` and ``cpl_refresh`` may be high in the same cycle.
+
+
+Ordering partition
+==================
+
+The ordering partition owns the 512 tags. It records each allocation, links tags of one
+ID in allocation order, collects done tags from the four lanes and releases two tags a
+cycle in per-ID order. Order is kept per AXI ID across both directions, which is
+stricter than AXI needs and keeps one list per ID.
+
+.. list-table:: ``rrd_ordering`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 1, 1, 8, 8
+     - in, in, in, in, out
+     - as in the redirector
+   * - ``alloc0_valid``, ``alloc0_tag``, ``alloc0_id``, ``alloc0_write``,
+       ``alloc0_wbuf``, and ``alloc1_*``
+     - 1, 9, 8, 1, 9
+     - in
+     - allocations, ``alloc0`` older
+   * - ``free_valid``, ``free_tag0`` to ``free_tag3``
+     - 4, 7 each
+     - out
+     - one offered free tag per SRAM k, tag = {k, ``free_tagk``}
+   * - ``done_valid``, ``done_tag0`` to ``done_tag3``
+     - 4, 9 each
+     - in
+     - done tags of the four lanes, through the top's repeaters
+   * - ``rel0_valid``, ``rel0_tag``, ``rel0_id``, ``rel0_write``, ``rel0_wbuf``, and
+       ``rel1_*``
+     - 1, 9, 8, 1, 9
+     - out
+     - releases, registered
+
+State
+-----
+
+- Tag bits 8:7 select one of the four ``rrd_sram_128x64``. Each tag's record {ID, write,
+  ``wbuf``} is written once, at allocation, so each SRAM takes at most one write a
+  cycle.
+- Everything that changes later is in flops: per tag allocated, done, blocked, offered,
+  ``link[8:0]`` and ``link_valid``, and per ID ``tail[8:0]`` and ``tail_valid``. That
+  is 9,728 flops, which is why the partition is planned near 30,000 cells.
+
+Allocation and links
+--------------------
+
+- An allocation whose ID has a live tail is blocked and linked behind it, and becomes
+  the new tail. A tail is live when ``tail_valid`` is set and the tail tag was not
+  released in this cycle or the two before, because the tail clear lands only after the
+  record read has given the released tag's ID.
+- Two allocations of one ID in one cycle link in port order (``alloc1`` behind
+  ``alloc0``).
+- An allocation never takes a tag in the SRAM of its ID's last tag, so consecutive
+  tags of one ID sit in different SRAMs.
+
+Done
+----
+
+Up to four done tags a cycle set their done bits.
+
+Release with chaining
+---------------------
+
+- A tag is releasable when it is allocated, done and not blocked.
+- Two tags are picked a cycle from different SRAMs, with a rotating start over the
+  SRAMs. The second pick may instead take the first pick's successor (its link) when
+  that tag is allocated and done, so one ID also releases two a cycle.
+- Releasing a tag unblocks its successor, clears allocated and done, and makes the tag
+  free. The record read gives the release fields, which are registered onto the
+  release ports.
+- When both releases carry one ID, ``rel0`` is the older.
+- When the released tag is its ID's tail (known from the record read), ``tail_valid``
+  is cleared if the tail still equals that tag.
+
+Free supply
+-----------
+
+Each SRAM offers its lowest tag that is neither allocated nor offered, one a cycle,
+while it holds a credit. The ordering partition holds 4 credits per SRAM, matching the
+front end's 4-entry buffer, spends one per offer and regains one per allocation of a
+tag of that SRAM.
+
+
+Register map
+============
+
+The register port runs on ``csr_clk`` with byte addresses and 32-bit words. The port
+handshake and the read and write outcomes are in *Queich-RRD interface* (Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Use on the ``clk`` side
+   * - 0x000
+     - ``REFRESH_INTERVAL``
+     - 15:0
+     - 207
+     - ``clk`` cycles between due pulses of one pseudo-channel
+   * - 0x004
+     - ``REFRESH_DURATION``
+     - 7:0
+     - 136
+     - ``clk`` cycles a bank stays closed after its REFpb is issued
+   * - 0x008
+     - ``POSTPONE_LIMIT``
+     - 3:0
+     - 8
+     - pending count at which a busy bank is refreshed
+   * - 0x010, 0x014, 0x018, 0x01C
+     - ``HASH_MASK_0`` to ``HASH_MASK_3``
+     - 15:0
+     - 0
+     - row masks of bank bits 0 to 3, staged until a commit
+   * - 0x020, 0x024
+     - ``HASH_MASK_4``, ``HASH_MASK_5``
+     - 15:0
+     - 0
+     - row masks of pseudo-channel bits 0 and 1, staged until a commit
+   * - 0x028
+     - ``HASH_COMMIT``
+     - 0
+     - 0
+     - applies the staged masks once no tag is outstanding
+   * - 0x02C
+     - ``STATUS``
+     - 3:0
+     - 0
+     - bit N: an unknown completion tag was seen on lane N, sticky
+
+At 1.176 ns the reset interval is 243 ns and the reset duration 160 ns.
+
+Crossings
+---------
+
+- The ``csr_clk`` side holds the register values, including the staged masks. The
+  ``clk`` side holds the active configuration (interval, duration, limit and the six
+  active masks) and a staged copy of the masks.
+- Every write crosses to ``clk`` as held data qualified by a synchronized toggle, and is
+  acknowledged only after the ``clk`` side has loaded it. A write to ``HASH_COMMIT`` is
+  loaded when the ``clk`` side takes the commit request, not when the masks apply.
+- Status and the commit's completion return to ``csr_clk`` the same way.
+
+
+Resets
+======
+
+``rst_n`` and ``csr_rst_n`` are raw inputs. Each passes a two-stage synchronizer in its
+own domain, because the ASAP7 scan flops have no asynchronous reset, so assertion is
+synchronized too. Each domain's synchronized reset is also synchronized into the other
+domain. The ends of every crossing (toggles and handshakes) are reset while either
+domain is. The configuration itself is reset only by its own domain's reset. ``rst_n``
+reaches the partitions through a pipeline of two flops after its synchronizer and
+arrives there as an ordinary synchronous input.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Reset
+     - ``clk`` domain
+     - ``csr_clk`` domain
+     - Afterwards
+   * - ``rst_n`` alone
+     - all logic and the active configuration return to reset, every tag is free,
+       windows and queues are empty, pending refreshes and ``STATUS`` bits are 0
+     - register values kept, crossing ends reset
+     - the register side sends its values and the ``clk`` side loads them, with the
+       staged masks applied at once (no tag is outstanding). Ready stays low until the
+       load is done, and the refresh timers start from it.
+   * - ``csr_rst_n`` alone
+     - active configuration, ``STATUS`` bits and traffic kept, crossing ends reset. A
+       hash commit not yet applied is cancelled and the active hash stays.
+     - registers return to reset values
+     - the ``clk`` side sends its active configuration and status back, and the
+       register side reloads from it (staged masks equal the active masks). Traffic runs
+       on throughout with the unchanged hash.
+   * - both
+     - all reset
+     - all reset
+     - the register side sends its reset values, as after ``rst_n``
+
+``csr_ack`` is low while either reset is asserted and stays low until the
+resynchronization is done. The resynchronization completes within 32 ``csr_clk``
+periods after the later reset ends.
+
+Minimum length
+--------------
+
+The longest chain a reset must clear is one domain's reset reaching the crossing ends of
+the other. That is at most 3 periods of its own clock to its synchronizer output, then
+at most 3 periods of the other clock, plus the two-flop pipeline to the partitions.
+With ``csr_clk`` the slower clock this is under 4 ``csr_clk`` periods. We require twice
+that, **8 csr_clk periods (80 ns) with both clocks running**, for either reset, alone or
+together.
+
+
+Clocks, modes, scan and clock gating
+====================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - every partition and the front end
+   * - ``csr_clk``
+     - 10 ns
+     - 10 ns
+     - register port, asynchronous to ``clk``, top only
+   * - ``rst_n``, ``csr_rst_n``
+     - asynchronous inputs
+     - held inactive
+     - synchronized as above
+   * - ``scan_en``
+     - 0
+     - 1
+     - shift enable of every scan flop and the test pin of every clock gate
+
+- Setup is timed at SS, 0.63 V, 100 C and hold also at FF. Uncertainty is 35 ps setup
+  and 10 ps hold on every clock in both modes, with 5% OCV on cells and nets and 10%
+  on the SRAMs. The SRAM Liberty is a single typical view, so every slack through an
+  SRAM is an estimate.
+- A cycle is 1,176 ps less 35 ps uncertainty and the 5% derate. At 20 to 30 ps per
+  simple gate at the slow corner, every register-to-register path stays under about 25
+  gate levels. SRAM clock-to-data is 218 ps (plus 10%) and SRAM input setup 50 ps. We
+  expect the drain compare, which starts from SRAM data, to be the redirector's tightest
+  path.
+- Crossings between ``clk`` and ``csr_clk`` carry held data qualified by a
+  synchronized toggle. The data paths are bounded by a maximum delay of one ``clk``
+  period without clock latency and are false paths for hold. The reason is that the
+  data is stable for at least two ``clk`` cycles before the toggle is seen, so only
+  the spread between its bits matters.
+- Every register has a synchronous active-low reset. Data fields (window payload,
+  links, tails, dispatch and buffer payloads) have none where nothing reads them before
+  they are written. Every control bit (valid, count, pointer, state) is reset.
+- Clock gates are the kit's ICG behind ``rrd_clock_gate``. The wrapper ORs the local
+  reset into the enable, so a gated register still resets, and its test pin is on
+  ``scan_en``.
+- Each partition has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) of ``clk``
+  flops. At the top, chain i (0 to 7) runs through the top's own ``clk`` segment, then
+  redirectors 0 to 3 and the ordering partition. Chain 8 holds the ``csr_clk`` flops.
+  In RTL the partitions tie ``scan_out`` to 0 and leave ``scan_in`` unread. Flops are
+  swapped for scan flops after the floorplan and stitched by location after global
+  placement. ASAP7 scan flops give QN only, so chains invert.
+- Each partition builds its own tree from one ``clk`` pin to a common insertion target.
+  The top builds one tree for its own registers and the five partition clock pins,
+  balanced with the latency the partition views give. SRAM clock pins hang on the
+  register tree.
+
+
+Floorplan
+=========
+
+Sizing method
+-------------
+
+We size each level from its cells and macros at 56% utilization and about 2:1 width to
+height. A flop takes 0.3645 um² (SDFHx1, after the scan swap), every other cell
+0.07 um², and the cell area grows 15% from the scan netlist to routing (tree, repair,
+hold buffers). A ``fakeregfile_64x64`` is 8.36 x 28.0 um (234 um²) and a
+``fakeregfile_128x64`` 8.36 x 33.6 um (281 um²).
+
+.. list-table:: Outline estimates (replaced after the first synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Flops, other cells
+     - Cells + macros
+     - Core at 56%
+     - Outline (w x h)
+   * - Redirector
+     - 2,100, 20,900
+     - 2,560 + 940 um²
+     - 6,250 um²
+     - 112 x 56 um
+   * - Ordering
+     - 9,700, 20,300
+     - 5,700 + 1,120 um²
+     - 12,180 um²
+     - 156 x 78 um
+   * - Top
+     - see below
+     -
+     -
+     - 480 x 150 um
+
+The top is sized from its partitions. Four redirectors in a row with three 8 um
+channels and 4 um margins give 4 x 112 + 3 x 8 + 2 x 4 = 480 um. The redirector row,
+an 8 um channel, the ordering partition and two 4 um margins give
+4 + 56 + 8 + 78 + 4 = 150 um. Channels stay within the specification's 10 um and carry
+wires and repeaters only. The front end (about 2,000 flops and 6,000 other cells, or
+1,300 um² after growth) uses a small part of the north strip beside the ordering
+partition. The white space there follows from
+the redirector row setting the width and the ordering partition the height.
+
+Redirector
+----------
+
+- The four SRAMs stand flush with the south edge, in bank-group order west to east. The
+  two corner SRAMs face their pins inward (bank group 0 mirrored at x = 0, bank group 3
+  unmirrored at x = 103.64). The two centre SRAMs stand back to back at x = 47.64
+  (bank group 1, unmirrored) and x = 56.00 (bank group 2, mirrored). Each pair of
+  facing pin edges has a 39.28 um channel of standard cells between them.
+- Every macro has a 0.54 um halo (two rows). Each SRAM has 78 logic-driven inputs
+  (two 6-bit addresses, 64 data bits, two enables), and each needs about five hold
+  buffers at the fast corner. That is about 390 BUFx2 (28 um²), so a 4 um strip beside
+  each pin edge is kept at 50% placement density, which holds 56 um².
+- The north half holds the window and the check under the request pins.
+- Request, refresh due, configuration, credit, done tags and unknown-tag pins are on the
+  north edge. The command lane and completion pins are on the south edge between the
+  SRAMs.
+
+Ordering
+--------
+
+- The four SRAMs stand flush with the north edge in the same pattern (x = 0 mirrored,
+  69.64, 78.00 mirrored, 147.64), so the record reads feed the release registers beside
+  the release pins.
+- Done tags enter on the south edge, allocations and the free supply on the west and
+  east edges facing the front end, and releases leave on the north edge.
+
+Top
+---
+
+- Redirector N is placed at x = 4 + 120 N, y = 4, directly above its command and
+  completion pins. The ordering partition is centred above at x = 162, y = 68.
+- The front end sits in the north strip on both sides of the ordering partition, port 0
+  to the west and port 1 to the east. The register block and the ``csr_clk`` domain sit
+  at the north-west.
+- The request, release and register pins are on the north edge, the scan pins at the
+  north-west, and lane N's command and completion pins on the south edge under
+  redirector N.
+- The longest top paths are the cycle 1 path from the port registers to the dispatch
+  buffers, and the done tags from the outer redirectors to the ordering partition
+  (about 190 um), which is why the done tags have a repeater register.
+
+Partition budgets
+-----------------
+
+Every partition port is registered on its own side, except the ordering partition's
+allocation inputs, which feed the tail lookup. The first split is below. Flat timing
+checks it, and it is derived again with the outlines after the first synthesis.
+
+.. list-table:: Partition port budgets (first estimate)
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Outside share (external delay)
+     - Reason
+   * - Redirector
+     - ``req_*``, ``refresh_due``, ``cfg_*`` in
+     - 50% (588 ps)
+     - driven by top registers within about 100 um
+   * - Redirector
+     - ``req_credit``, ``done_*``, ``unknown_tag`` out
+     - 60% (706 ps)
+     - top receivers and repeaters within about 100 um
+   * - Redirector
+     - ``cmd_*`` out, ``cpl_*`` in
+     - 530 ps
+     - the top's 470 ps budget plus 60 ps for the 4 um margin and port buffer
+   * - Ordering
+     - ``done_*`` in
+     - 40% (470 ps)
+     - from the repeater registers in the channel below
+   * - Ordering
+     - ``alloc*`` in
+     - 30% (353 ps)
+     - top registers beside the edge, about 800 ps inside for the tail lookup and link
+   * - Ordering
+     - ``free_*`` out
+     - 60% (706 ps)
+     - front-end buffers beside the edge
+   * - Ordering
+     - ``rel*`` out
+     - 650 ps
+     - the top's 590 ps budget plus 60 ps for the 4 um margin and port buffer
+
+
+Power grid, IR drop, layers and Vt
+==================================
+
+- The partition grid has M1 and M2 rails and M5 and M6 straps, with M5 straps across
+  the SRAMs' M4 supply pins. Supply pins are on M6.
+- The top grid has rails and M5/M6 straps in its own rows, M7 straps over the
+  partitions to reach their M6 pins, and an M8/M9 mesh fed at supply bumps on a 50 um
+  pitch per rail. Each bump is given to sign-off as source points on the straps under
+  its pad.
+- Static IR drop is at most 3% per rail, shared as 2.5% for the top and 0.5% for each
+  partition, since the drops add and the top's bump-fed mesh carries the whole tile's
+  current the farthest. The SRAMs are assumed at 2 mW per ``fakeregfile_64x64`` and
+  3 mW per ``fakeregfile_128x64``.
+- Signals route up to M6 in the partitions and M7 at the top. M8 and M9 carry power.
+- Flops, the clock tree and most logic use RVT. LVT and SLVT go only on paths that need
+  them, and SLVT stays at most 25% of cells at every level.
+
+
+Integration rules
+=================
+
+In short (details and reasons in *Queich-RRD integration rules*):
+
+- ``rst_n`` is asserted together with the schedulers' reset.
+- Each scheduler queue holds at least ``WINDOW_DEPTH`` + 1 commands.
+- Every non-refresh command's tag returns exactly once on its own lane's ``cplN``, and
+  ``cplN_refresh`` pulses once per REFpb issued.
+- Each reset lasts at least the minimum length above, with both clocks running.
+- Neighbours meet the port budgets, driver and load of *Queich-RRD interface*.
