@@ -2,7 +2,7 @@
 module rrd_redirector
   import rrd_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32,
+  parameter int WINDOW_DEPTH = 48,  // set from the first synthesis, nearest the planned size
   parameter int REFRESH_LEAD = 4,
   parameter int DRAIN_STARVE_LIMIT = 8
 ) (
