@@ -1,0 +1,75 @@
+// Holds the next releasable list head of one tag SRAM and the tag linked behind it.
+module rrd_ordering_head (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [127:0]      ready,           // allocated, done, not blocked, not in the chain
+  input  logic [127:0][8:0] link,
+  input  logic [127:0]      link_valid,
+  input  logic              consume,
+  input  logic              fix,             // a tag was linked behind the head last cycle
+  input  logic [8:0]        fix_tag,
+  output logic              head_valid,
+  output logic [6:0]        head_index,
+  output logic              head_link_valid,
+  output logic [8:0]        head_link
+);
+
+  logic [127:0] held;
+  logic [127:0] request;
+  logic [127:0] grant;
+  logic [6:0]   grant_index;
+  logic         grant_link_valid;
+  logic [8:0]   grant_link;
+  logic         load;
+
+  // PICK
+  // The held head stays ready in the tag state until it is released, so it is
+  // masked here to keep the picker from taking it a second time.
+  always_comb begin
+    held = '0;
+    held[head_index] = head_valid;
+  end
+
+  assign request = ready & ~held;
+
+  rrd_lsb_pick #(.WIDTH(128)) u_pick (
+    .request (request),
+    .grant   (grant)
+  );
+
+  always_comb begin
+    grant_index = '0;
+    grant_link_valid = 1'b0;
+    grant_link = '0;
+    for (int i = 0; i < 128; i++) begin
+      if (grant[i]) begin
+        grant_index = grant_index | 7'(i);
+        grant_link_valid = grant_link_valid | link_valid[i];
+        grant_link = grant_link | link[i];
+      end
+    end
+  end
+
+  // HEAD REGISTER
+  // The link is copied at the pick, so a link written in that cycle arrives
+  // one cycle later through fix.
+  assign load = !head_valid || consume;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_index <= '0;
+      head_link_valid <= 1'b0;
+      head_link <= '0;
+    end else if (load) begin
+      head_valid <= request != '0;
+      head_index <= grant_index;
+      head_link_valid <= grant_link_valid;
+      head_link <= grant_link;
+    end else if (fix) begin
+      head_link_valid <= 1'b1;
+      head_link <= fix_tag;
+    end
+  end
+
+endmodule
