@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $results/3_detail_place.odb
+write_def $results/3_detail_place.def
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/3_timing_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_timing_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_electrical.rpt
+report_design_area
+
+# CONGESTION
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_congestion.rpt

@@ -1,0 +1,70 @@
+# FLOORPLAN AND PLACEMENT
+
+FLOW_PARTITION_LEVELS := rrd_redirector rrd_ordering
+FLOW_TOP_LEVEL := queich_rrd
+FLOW_LEVELS := $(FLOW_PARTITION_LEVELS) $(FLOW_TOP_LEVEL)
+FLOW_THREADS ?= $(or $(THREADS),4)
+LAYOUT_DIR ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_VIEWER ?= openroad
+IMAGE_DIR ?= doc/images
+IMAGE_SCALER ?= convert
+flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/synth.v)
+flow_sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
+flow_partitions = $(if $(filter $(FLOW_TOP_LEVEL),$(1)),$(FLOW_PARTITION_LEVELS))
+flow_abstracts = $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_DIR)/$(p)/$(p).lef $(LAYOUT_DIR)/$(p)/$(p)_slow.lib)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,load.tcl floorplan.tcl pins.tcl scan_swap.tcl)
+flow_floorplan_scripts = $(FLOORPLAN_SCRIPTS) $(if $(call flow_partitions,$(1)),flow/partitions.tcl flow/power_top.tcl,flow/macros.tcl flow/power_partition.tcl)
+
+# The layout tool is run through tools/tools.mk, which must define LAYOUT_TOOL_RUN taking
+# the stage script and the log file, with the FLOW_* variables in the environment.
+LAYOUT_TOOL_RUN ?= $(error LAYOUT_TOOL_RUN is not defined: tools/tools.mk must provide the layout tool's run macro)
+
+flow_env = export FLOW_LEVEL=$(1) FLOW_DIR=$(abspath flow) FLOW_RESULTS=$(abspath $(LAYOUT_DIR)/$(1)) \
+  FLOW_ROOT=$(abspath $(LAYOUT_DIR)) FLOW_NETLIST=$(abspath $(call flow_netlist,$(1))) \
+  FLOW_SDC=$(abspath $(call flow_sdc,$(1))) FLOW_PARTITIONS="$(call flow_partitions,$(1))" \
+  FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+define flow_level
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call flow_floorplan_scripts,$(1)) flow/settings/$(1).tcl $(call flow_netlist,$(1)) $(call flow_sdc,$(1)) $(call flow_abstracts,$(1))
+	mkdir -p $$(@D)/logs
+	$(call flow_env,$(1)) FLOW_INPUT=netlist; $$(call LAYOUT_TOOL_RUN,$(abspath flow/floorplan.tcl),$$(@D)/logs/1_floorplan.log)
+
+$(LAYOUT_DIR)/$(1)/2_global_place.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/global_place.tcl),$$(@D)/logs/2_global_place.log)
+
+$(LAYOUT_DIR)/$(1)/3_detail_place.odb: $(LAYOUT_DIR)/$(1)/2_global_place.odb flow/detail_place.tcl
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/detail_place.tcl),$$(@D)/logs/3_detail_place.log)
+
+$(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_slow.lib &: $(LAYOUT_DIR)/$(1)/3_detail_place.odb flow/abstract.tcl
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/abstract.tcl),$$(@D)/logs/4_abstract.log)
+
+$(IMAGE_DIR)/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_detail_place.odb flow/image.tcl
+	$(call flow_env,$(1)) FLOW_IMAGE=$(abspath $(LAYOUT_DIR)/$(1))/placed_full.png QT_QPA_PLATFORM=offscreen; \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(abspath flow/image.tcl) > $(LAYOUT_DIR)/$(1)/logs/image.log 2>&1
+	$(IMAGE_SCALER) $(LAYOUT_DIR)/$(1)/placed_full.png -resize 640x -colors 64 $$@
+
+floorplan-$(1): $(LAYOUT_DIR)/$(1)/1_floorplan.odb
+place-$(1): $(LAYOUT_DIR)/$(1)/3_detail_place.odb
+check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/3_detail_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings/$(1).tcl --def $(LAYOUT_DIR)/$(1)/3_detail_place.def \
+	  --platform $(PLATFORM_DIR) $(foreach p,$(call flow_partitions,$(1)),--lef $(LAYOUT_DIR)/$(p)/$(p).lef)
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+layout-images: $(foreach level,$(FLOW_LEVELS),$(IMAGE_DIR)/$(level)_placed.png)
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+# A redirector with its west macro turned outward and a command pin on the north edge.
+# The check must fail on both, with exit code 1 (a finding, not a read error).
+check-floorplan-bad:
+	python3 scripts/check_floorplan.py --settings flow/settings/rrd_redirector.tcl \
+	  --def tests/cases/floorplan_bad/rrd_redirector.def --platform $(PLATFORM_DIR) > $(LAYOUT_DIR)/floorplan_bad.txt; \
+	  test $$? -eq 1
+	grep -q 'its pins must face east' $(LAYOUT_DIR)/floorplan_bad.txt
+	grep -q 'cmd_valid on the top edge' $(LAYOUT_DIR)/floorplan_bad.txt
+
+.PHONY: floorplan place layout-images check-floorplan check-floorplan-bad

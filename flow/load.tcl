@@ -1,0 +1,90 @@
+set level $::env(FLOW_LEVEL)
+set platform $::env(PLATFORM_DIR)
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+file mkdir $reports
+source $::env(FLOW_DIR)/settings/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+proc vt_files {pattern} {
+  set files {}
+  foreach vt {R L SL} {
+    lappend files [string map [list @ $vt] $pattern]
+  }
+  return $files
+}
+
+# Port or pin names that match a glob, with brackets taken literally.
+proc match_names {names patterns} {
+  set matched {}
+  foreach name $names {
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+        lappend matched $name
+        break
+      }
+    }
+  }
+  return $matched
+}
+
+# SLOW CORNER
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_AO_@VT_SS_nldm_211120.lib.gz] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_@VT_SS_nldm_220122.lib.gz] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_OA_@VT_SS_nldm_211120.lib.gz] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SEQ_@VT_SS_nldm_220123.lib] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SIMPLE_@VT_SS_nldm_211120.lib.gz] { read_liberty $file }
+foreach file [glob $platform/lib/NLDM/fakeregfile_*.lib] { read_liberty $file }
+foreach partition [split $::env(FLOW_PARTITIONS)] {
+  read_liberty $::env(FLOW_ROOT)/$partition/${partition}_slow.lib
+}
+
+# DESIGN
+if {$::env(FLOW_INPUT) eq "netlist"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach file [vt_files $platform/lef/asap7sc7p5t_28_@_1x_220121a.lef] { read_lef $file }
+  foreach file [glob $platform/lef/fakeregfile_*.lef] { read_lef $file }
+  foreach partition [split $::env(FLOW_PARTITIONS)] {
+    read_lef $::env(FLOW_ROOT)/$partition/$partition.lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+} else {
+  read_db $::env(FLOW_INPUT)
+}
+# A constraint that matches nothing stops the flow.
+tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
+set empty_constraints [lsearch -all -inline -regexp [split $sdc_messages "\n"] {not found|does nothing}]
+if {[llength $empty_constraints] > 0} {
+  error "constraints that match nothing in $::env(FLOW_SDC): [lindex $empty_constraints 0]"
+}
+
+# PARASITICS
+source $platform/setRC.tcl
+if {$power_top_layer eq "M9"} {
+  # The kit gives M8 and M9 no resistance, which stops the grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+set_dont_use $dont_use
+if {$::env(FLOW_INPUT) ne "netlist"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc blocks_of_master {pattern} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $pattern [$master getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lmap name [lsort -dictionary $names] {$block findInst $name}]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}

@@ -1,0 +1,168 @@
+set dbu [$block getDbUnitsPerMicron]
+
+# Follows a pin's net back through buffers, inverters and clock gates to the cell or port
+# that drives it. Returns {port NAME}, {flop INSTANCE} or an empty list where the trace ends.
+proc trace_driver {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} { return [list flop $inst] }
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc port_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# CLOCK DOMAINS
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lassign [trace_driver [$inst findITerm CLK]] kind clock
+  if {$kind ne "port"} {
+    error "flop [$inst getName] has no clock port behind it"
+  }
+  dict lappend flops $clock $inst
+}
+foreach clock [dict keys $flops] {
+  puts "Scan: [llength [dict get $flops $clock]] flops on clock '$clock'"
+}
+
+# FIRST SYNCHRONIZER STAGES
+# A flop whose D comes from an asynchronous input or from a flop of the other clock is a
+# synchronizer's first stage. No chain may end on one, because the crossing check then
+# sees its output reach a port.
+set first_stages {}
+foreach clock [dict keys $flops] {
+  foreach inst [dict get $flops $clock] {
+    lassign [trace_driver [$inst findITerm D]] kind source
+    if {$kind eq "port" && $source in $async_inputs} {
+      lappend first_stages [$inst getName]
+    } elseif {$kind eq "flop" && [lindex [trace_driver [$source findITerm CLK]] 1] ne $clock} {
+      lappend first_stages [$inst getName]
+    }
+  }
+}
+puts "Scan: [llength $first_stages] synchronizer first stages"
+
+# CHAIN ORDER
+# Flops are ordered along a serpentine of horizontal bands and cut into equal runs, so each
+# chain covers one compact stretch of the layout.
+set band [expr {round($scan_band_height * $dbu)}]
+proc serpentine {band insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc cut_runs {insts count} {
+  set runs {}
+  set total [llength $insts]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last [expr {($i + 1) * $total / $count - 1}]
+    lappend runs [lrange $insts $first $last]
+  }
+  return $runs
+}
+
+proc safe_end {run first_stages} {
+  for {set i [expr {[llength $run] - 1}]} {$i >= 0} {incr i -1} {
+    if {[[lindex $run $i] getName] ni $first_stages} {
+      return [concat [lreplace $run $i $i] [list [lindex $run $i]]]
+    }
+  }
+  error "scan run made only of synchronizer first stages"
+}
+
+set chains {}
+set main_flops [dict get $flops $scan_clock]
+foreach run [cut_runs [serpentine $band $main_flops] $scan_chains] {
+  lappend chains [safe_end $run $first_stages]
+}
+if {[info exists scan_extra_clock]} {
+  lappend chains [safe_end [serpentine $band [dict get $flops $scan_extra_clock]] $first_stages]
+}
+set chained 0
+foreach chain $chains { incr chained [llength $chain] }
+set all_flops 0
+foreach clock [dict keys $flops] { incr all_flops [llength [dict get $flops $clock]] }
+if {$chained != $all_flops} {
+  error "scan chains hold $chained of $all_flops flops in $level; some clock has no chain"
+}
+
+# STITCH
+# Each chain runs from scan_in[i] to scan_out[i]. At the top the RTL already joins the
+# partitions in order, so the top's run goes between scan_in[i] and the first partition.
+set first_partition ""
+if {[info exists partition_row]} {
+  set first_partition [lindex [blocks_of_master $partition_row] 0]
+}
+set index 0
+foreach chain $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set input_net [port_net $scan_in]
+  if {$first_partition ne "" && $index < $scan_chains} {
+    set partition_pin [$first_partition findITerm "scan_in\[$index\]"]
+    $partition_pin disconnect
+  }
+  set previous $input_net
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  if {$first_partition ne "" && $index < $scan_chains} {
+    $partition_pin connect $previous
+  } else {
+    set tie_net [$scan_out getNet]
+    if {$tie_net ne "NULL"} {
+      $scan_out disconnect
+      foreach iterm [$tie_net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$tie_net getITerms]] == 0} { odb::dbNet_destroy $tie_net }
+    }
+    $scan_out connect $previous
+  }
+  puts "Scan chain $index: [llength $chain] flops, ends on [[lindex $chain end] getName]"
+  incr index
+}

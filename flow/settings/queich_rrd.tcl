@@ -1,0 +1,44 @@
+# FLOORPLAN
+set utilization 0.56                  ;# reported for the top's own cells, not sized by it
+set flop_area 0.3645
+set other_cell_area 0.07
+set growth 1.15
+set core_margin 1.08
+set site asap7sc7p5t
+
+# PARTITIONS
+set partition_row rrd_redirector      ;# along the south edge, west to east by instance name
+set partition_above rrd_ordering      ;# centred above the row
+set channel 8.0                       ;# between partitions, at most 10
+set die_margin 4.0                    ;# die edge to the partitions
+set partition_keepout 0.54
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30.0
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pins_north {clk csr_clk rst_n csr_rst_n req0_* req1_* rel0_* rel1_* csr_*}
+set pins_north_west {scan_*}
+set north_west_span 0.25              ;# share of the north edge from its west end
+set lane_pins {cmd@_* cpl@_*}         ;# @ is the lane, placed under u_redirector_@
+
+# POWER
+set power_script power_top.tcl
+set power_top_layer M9
+
+# SCAN
+set scan_chains 8
+set scan_band_height 2.7
+set scan_clock clk
+set scan_extra_clock csr_clk          ;# its flops form the last chain
+set async_inputs {rst_n csr_rst_n}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}

@@ -1,0 +1,45 @@
+# FLOORPLAN
+set utilization 0.56
+set aspect_ratio 2.0                  ;# width over height
+set flop_area 0.3645                  ;# SDFHx1, after the scan swap
+set other_cell_area 0.07
+set growth 1.15                       ;# tree, repair and hold buffers after synthesis
+set core_margin 1.08
+set site asap7sc7p5t
+
+# MACROS
+set macro_pattern fakeregfile_*
+set macro_edge south
+set macro_keepout_x 0.54
+set macro_keepout_y 0.54
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_room_density 0.5             ;# soft blockage on the pin side, sized at this fill
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30.0                    ;# farthest a cell centre may lie from a tap along its row
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pins_north {clk rst_n scan_en scan_in* scan_out* req_* refresh_due cfg_* done_* unknown_tag}
+set pins_south {cmd_* cpl_*}
+
+# POWER
+set power_script power_partition.tcl
+set power_pin_layer M6
+set power_top_layer M6
+
+# SCAN
+set scan_chains 8
+set scan_band_height 2.7              ;# rows of the serpentine that orders each chain
+set scan_clock clk
+set async_inputs {}
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}
