@@ -46,6 +46,7 @@ module rrd_ordering
   localparam int SRAM_TAGS = TAGS / TAG_SRAMS;
   localparam int INDEX_BITS = TAG_BITS - 2;
   localparam int RECORD_BITS = ID_BITS + 1 + WBUF_BITS;
+  localparam int CHAIN_LIMIT = 4;
 
   typedef logic [TAG_BITS-1:0] tag_t;
 
@@ -55,12 +56,16 @@ module rrd_ordering
   // TAG STATE
   logic [TAGS-1:0] allocated;
   logic [TAGS-1:0] done;
+  logic [TAGS-1:0] done_inverted;
+  logic [TAGS-1:0] link_valid_inverted;
   logic [TAGS-1:0] blocked;                    // waits behind an older tag of its ID
   logic [TAGS-1:0] link_valid;
   logic [TAGS-1:0][TAG_BITS-1:0] link;        // next tag of the same ID
+  logic [TAGS-1:0][TAG_BITS-1:0] link_inverted;
 
   logic [IDS-1:0]  tail_valid;
-  tag_t            tail [IDS];                 // youngest tag of each ID
+  logic [IDS-1:0]  tail_valid_inverted;
+  tag_t            tail_inverted [IDS];        // youngest tag of each ID, inverted
   logic [IDS-1:0]  tail_clear;
 
   // PORT ARRAYS
@@ -88,6 +93,28 @@ module rrd_ordering
   logic [1:0] retire_valid;                    // released in the previous cycle
   tag_t       retire_tag [2];
 
+  // Tag decoders are built from an 8-way and a 64-way one-hot, so that the several decoders
+  // that meet at one tag's flop merge into AND-OR cells.
+  function automatic logic [TAGS-1:0] decode(input logic valid, input tag_t tag);
+    logic [7:0]  high;
+    logic [63:0] low;
+    high = valid ? 8'd1 << tag[8:6] : 8'd0;
+    low = 64'd1 << tag[5:0];
+    for (int t = 0; t < TAGS; t++) begin
+      decode[t] = high[t / 64] & low[t % 64];
+    end
+  endfunction
+
+  function automatic logic [IDS-1:0] decode_id(input logic valid, input logic [ID_BITS-1:0] id);
+    logic [3:0]  high;
+    logic [63:0] low;
+    high = valid ? 4'd1 << id[7:6] : 4'd0;
+    low = 64'd1 << id[5:0];
+    for (int i = 0; i < IDS; i++) begin
+      decode_id[i] = high[i / 64] & low[i % 64];
+    end
+  endfunction
+
   // ALLOCATION
   // The tail table is cleared one cycle after a release, once the record read
   // has given the ID. An allocation in that cycle still reads the released
@@ -101,7 +128,7 @@ module rrd_ordering
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      old_tail[p] = tail[alloc_id[p]];
+      old_tail[p] = ~tail_inverted[alloc_id[p]];
       tail_live[p] = tail_valid[alloc_id[p]];
       for (int r = 0; r < 2; r++) begin
         if (retire_valid[r] && retire_tag[r] == old_tail[p]) begin
@@ -124,22 +151,13 @@ module rrd_ordering
   logic [IDS-1:0]  tail_first;
   logic [IDS-1:0]  tail_second;
 
-  always_comb begin
-    allocating = '0;
-    allocating_behind = '0;
-    link_first = '0;
-    link_second = '0;
-    tail_first = '0;
-    tail_second = '0;
-    for (int p = 0; p < 2; p++) begin
-      allocating[alloc_tag[p]] = allocating[alloc_tag[p]] | alloc_valid[p];
-      allocating_behind[alloc_tag[p]] = allocating_behind[alloc_tag[p]] | behind[p];
-    end
-    link_first[old_tail[0]] = link_old[0];
-    link_second[same_id ? alloc_tag[0] : old_tail[1]] = link_old[1] || same_id;
-    tail_first[alloc_id[0]] = alloc_valid[0] && !same_id;
-    tail_second[alloc_id[1]] = alloc_valid[1];
-  end
+  assign allocating = decode(alloc_valid[0], alloc_tag[0]) | decode(alloc_valid[1], alloc_tag[1]);
+  assign allocating_behind = decode(behind[0], alloc_tag[0]) | decode(behind[1], alloc_tag[1]);
+
+  assign link_first = decode(link_old[0], old_tail[0]);
+  assign link_second = decode(link_old[1] || same_id, same_id ? alloc_tag[0] : old_tail[1]);
+  assign tail_first = decode_id(alloc_valid[0] && !same_id, alloc_id[0]);
+  assign tail_second = decode_id(alloc_valid[1], alloc_id[1]);
 
   // Late links
   // Links written at the end of a cycle were missed by the releases and the
@@ -169,12 +187,8 @@ module rrd_ordering
   // COMPLETIONS
   logic [TAGS-1:0] completing;
 
-  always_comb begin
-    completing = '0;
-    for (int k = 0; k < TAG_SRAMS; k++) begin
-      completing[done_tag[k]] = completing[done_tag[k]] | done_valid[k];
-    end
-  end
+  assign completing = decode(done_valid[0], done_tag[0]) | decode(done_valid[1], done_tag[1])
+                      | decode(done_valid[2], done_tag[2]) | decode(done_valid[3], done_tag[3]);
 
   // FREE SUPPLY
   logic [INDEX_BITS-1:0] free_index [TAG_SRAMS];
@@ -268,6 +282,8 @@ module rrd_ordering
   logic [2:0][7:0]      chain_b_decoded;       // one-hot per three bits of chain_b
   logic [TAGS-1:0]      b_select;
   logic [1:0]           rotate;
+  logic [2:0]           chain_run;             // chain steps in a row while a head waits
+  logic                 chain_yield;
 
   logic                 release_a;
   logic                 release_b;
@@ -319,7 +335,14 @@ module rrd_ordering
   end
 
   assign release_a = chain_valid && done[chain_a];
-  assign release_b = release_a && chain_b_valid && (done & b_select) != '0 && chain_b[8:7] != chain_a[8:7];
+  // Chain yield
+  // The chain would keep both slots for as long as its ID has done tags, so after CHAIN_LIMIT
+  // steps in a row with a head waiting it gives up slot 1 for one cycle. Its b tag then goes
+  // back to the head picker.
+  assign chain_yield = chain_run == 3'(CHAIN_LIMIT) && head_valid != '0;
+
+  assign release_b = release_a && chain_b_valid && (done & b_select) != '0 && chain_b[8:7] != chain_a[8:7]
+                     && !chain_yield;
   assign d_valid = link_valid[c_tag];
   assign d_tag = link[c_tag];
   assign chain_continue = release_b && c_valid;
@@ -365,6 +388,7 @@ module rrd_ordering
       chain_b <= '0;
       chain_b_decoded <= {3{8'b0000_0001}};
       rotate <= '0;
+      chain_run <= '0;
     end else begin
       chain_valid <= next_chain_valid;
       chain_a <= next_chain_a;
@@ -375,6 +399,11 @@ module rrd_ordering
       end
       if (head_consume != '0) begin
         rotate <= rotate + 2'd1;
+      end
+      if (chain_continue && head_valid != '0) begin
+        chain_run <= chain_run + 3'd1;
+      end else begin
+        chain_run <= '0;
       end
     end
   end
@@ -405,52 +434,50 @@ module rrd_ordering
   assign drop_tag = release_a ? chain_b : chain_a;
 
   always_comb begin
-    in_chain = '0;
-    in_chain[chain_a] = chain_valid;
-    releasing = '0;
-    releasing[chain_a] = release_a;
-    releasing[slot1_tag] = releasing[slot1_tag] | slot1_valid;
-    unblocking = '0;
-    unblocking[drop_tag] = drop_valid;
-    unblocking[slot1_next] = unblocking[slot1_next] | (slot1_head != '0 && slot1_next_valid);
-    for (int p = 0; p < 2; p++) begin
-      unblocking[late_tag[p]] = unblocking[late_tag[p]] | late_hit[p];
-    end
+    in_chain = decode(chain_valid, chain_a);
+    releasing = decode(release_a, chain_a) | decode(slot1_valid, slot1_tag);
+    unblocking = decode(drop_valid, drop_tag) | decode(slot1_head != '0 && slot1_next_valid, slot1_next)
+                 | decode(late_hit[0], late_tag[0]) | decode(late_hit[1], late_tag[1]);
   end
 
   // TAG STATE UPDATE
+  // Links and tails are stored inverted because the flops have only a QN output, so the read
+  // multiplexers take it without an inverter per bit.
+  assign link = ~link_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocated <= '0;
-      done <= '0;
-      blocked <= '0;
-      link_valid <= '0;
-      tail_valid <= '0;
+      tail_valid_inverted <= '1;
     end else begin
       allocated <= (allocated & ~releasing) | allocating;
-      done <= (done & ~allocating) | completing;
-      blocked <= (blocked & ~unblocking & ~allocating) | allocating_behind;
-      link_valid <= (link_valid & ~allocating) | link_first | link_second;
-      tail_valid <= (tail_valid & ~tail_clear) | tail_first | tail_second;
+      tail_valid_inverted <= ~((tail_valid & ~tail_clear) | tail_first | tail_second);
     end
   end
 
+  // These are set or cleared at allocation and read only for allocated tags.
+  always_ff @(posedge clk) begin
+    done_inverted <= ~((done & ~allocating) | completing);
+    blocked <= (blocked & ~unblocking & ~allocating) | allocating_behind;
+    link_valid_inverted <= ~((link_valid & ~allocating) | link_first | link_second);
+  end
+
+  assign done = ~done_inverted;
+  assign link_valid = ~link_valid_inverted;
+  assign tail_valid = ~tail_valid_inverted;
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (link_first[t]) begin
-        link[t] <= alloc_tag[0];
-      end else if (link_second[t]) begin
-        link[t] <= alloc_tag[1];
+      if (link_first[t] || link_second[t]) begin
+        link_inverted[t] <= ~(({TAG_BITS{link_first[t]}} & alloc_tag[0]) | ({TAG_BITS{link_second[t]}} & alloc_tag[1]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < IDS; i++) begin
-      if (tail_first[i]) begin
-        tail[i] <= alloc_tag[0];
-      end else if (tail_second[i]) begin
-        tail[i] <= alloc_tag[1];
+      if (tail_first[i] || tail_second[i]) begin
+        tail_inverted[i] <= ~(({TAG_BITS{tail_first[i]}} & alloc_tag[0]) | ({TAG_BITS{tail_second[i]}} & alloc_tag[1]));
       end
     end
   end
@@ -507,12 +534,11 @@ module rrd_ordering
   logic [RECORD_BITS-1:0] record [2];
 
   always_comb begin
-    tail_clear = '0;
     for (int r = 0; r < 2; r++) begin
       record[r] = read_data[retire_tag[r][8:7]][RECORD_BITS-1:0];
-      tail_clear[record[r][ID_BITS-1:0]] = tail_clear[record[r][ID_BITS-1:0]]
-                                           | (retire_valid[r] && !link_valid[retire_tag[r]]);
     end
+    tail_clear = decode_id(retire_valid[0] && !link_valid[retire_tag[0]], record[0][ID_BITS-1:0])
+                 | decode_id(retire_valid[1] && !link_valid[retire_tag[1]], record[1][ID_BITS-1:0]);
   end
 
   // RELEASE OUTPUTS

@@ -16,6 +16,9 @@ module rrd_ordering_head (
 
   logic [127:0] held;
   logic [127:0] request;
+  logic [127:0] after;
+  logic [127:0] grant_after;
+  logic [127:0] grant_first;
   logic [127:0] grant;
   logic [6:0]   grant_index;
   logic         grant_link_valid;
@@ -32,10 +35,26 @@ module rrd_ordering_head (
 
   assign request = ready & ~held;
 
+  // Round robin
+  // The pick starts after the last head, because a lowest-first pick let a high tag wait behind
+  // low tags that the free supply hands out again and again.
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      after[i] = 7'(i) > head_index;
+    end
+  end
+
+  rrd_lsb_pick #(.WIDTH(128)) u_pick_after (
+    .request (request & after),
+    .grant   (grant_after)
+  );
+
   rrd_lsb_pick #(.WIDTH(128)) u_pick (
     .request (request),
-    .grant   (grant)
+    .grant   (grant_first)
   );
+
+  assign grant = (request & after) != '0 ? grant_after : grant_first;
 
   always_comb begin
     grant_index = '0;
