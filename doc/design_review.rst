@@ -4,14 +4,15 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. R1 to R15
 are the faults that review showed, and C1 to C5 the cases of a second review, each of
-which held for the plan. The fixes are in the specification. A run marked planned does
-not exist yet. The bench runs are ``sustained``, ``id_order``, ``same_address``,
-``refresh_postpone``, ``drain_refresh``, ``full_resources``, ``unknown_tag``,
-``reset_traffic``, ``reset_minimum``, ``id_both_ports``, ``one_id`` and
-``link_collision``. Every bench run carries the scoreboard (each accepted request issues
-and releases exactly once, per-ID order) and the lane assertions (no two commands to one
-address with a write in flight together, no command to a closed bank, scheduler queue
-never above ``WINDOW_DEPTH`` + 1).
+which held for the plan. M1 is a fault that the Murphi pipeline models
+(``formal/murphi``, ``make model``) found in the design rules. The fixes are in the
+specification. A run marked planned does not exist yet. The bench runs are
+``sustained``, ``id_order``, ``same_address``, ``refresh_postpone``, ``drain_refresh``,
+``full_resources``, ``unknown_tag``, ``reset_traffic``, ``reset_minimum``,
+``id_both_ports``, ``one_id`` and ``link_collision``. Every bench run carries the
+scoreboard (each accepted request issues and releases exactly once, per-ID order) and
+the lane assertions (no two commands to one address with a write in flight together, no
+command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,7 @@ never above ``WINDOW_DEPTH`` + 1).
      - serious
      - The slot is granted one cycle ahead, and a drain is picked only with the slot and
        a free window entry.
-     - planned: ``drain_refresh``, pipeline model (``make model``)
+     - ``redirector_pipeline`` (``make model``), planned: ``drain_refresh``
    * - R4
      - A request checked in cycle c left at c+2, after its bank's REFpb took the slot at
        c+1, into a bank under refresh.
@@ -88,9 +89,10 @@ never above ``WINDOW_DEPTH`` + 1).
      - The tail clear lands a cycle after the release, so an allocation in between
        linked behind a released tag and stayed blocked.
      - minor
-     - A tail counts as live only if it was not released in this cycle or the two
-       before.
-     - planned: ``link_collision``, pipeline model (``make model``)
+     - A tail counts as live only if it was not released in this cycle or the previous
+       one. The tail clear lands at the end of r+2 for a release picked in r, and an
+       allocation in that cycle wins over it.
+     - ``ordering_pipeline`` (``make model``), planned: ``link_collision``
    * - R11
      - Two requests of one ID on different ports could be allocated out of order when
        the older one's lane was full.
@@ -133,7 +135,7 @@ never above ``WINDOW_DEPTH`` + 1).
      - No hold register. A drained entry that hits goes back to its slot (head and
        count rewound), a same-bank drain picked behind it is cancelled, and its window
        entry is freed.
-     - planned: ``same_address``, pipeline model (``make model``)
+     - ``redirector_pipeline_tags3`` (``make model``), planned: ``same_address``
    * - C2
      - A bank's only entry, a write, is picked, and in the next cycle a read of the same
        address is checked. The queue is empty and the write's address is not yet in the
@@ -166,3 +168,16 @@ never above ``WINDOW_DEPTH`` + 1).
      - The active configuration lives in the ``clk`` domain and survives ``csr_rst_n``.
        The register side reloads from it, and the hash changes only on a commit.
      - planned: ``reset_traffic`` (reads after the reset return the written data)
+   * - M1
+     - A bank queue's full test did not count a drain in flight. A request checked in the
+       compare cycle of a drain of its bank saw the count after the pick and was
+       deferred, and the drain then hit the window and rewound. The queue went over its
+       depth, and at depth 16 the deferred request overwrote the slot the rewind
+       returned to, so the drained request was lost. Found by the redirector pipeline
+       model at queue depth 1.
+     - serious
+     - A bank queue counts as full at 16 entries, or at 15 while a drain of that bank is
+       in flight.
+     - ``redirector_pipeline_queue1`` (``make model``), which still fails: the model's
+       full test reads the drain-in-flight flag after the drain result has cleared it.
+       Planned: full-bank-queue run of the bench.

@@ -29,7 +29,7 @@ Schedulers
 ==========
 
 - Each scheduler must take one command a cycle from its lane without a ready, and its
-  queue must hold at least ``WINDOW_DEPTH`` + 1 commands (33 with the planned depth).
+  queue must hold at least ``WINDOW_DEPTH`` + 1 commands (49, with ``WINDOW_DEPTH`` 48).
   Every non-refresh command holds a window entry from before it leaves until its
   completion returns, so at most ``WINDOW_DEPTH`` of them can be in the scheduler. At
   most one REFpb per lane is outstanding, because the next one waits for
@@ -37,6 +37,8 @@ Schedulers
 - A REFpb (``cmdN_refresh`` 1) must be issued to its bank once the bank can be closed,
   and ``cplN_refresh`` must pulse for one cycle when it is issued. The tile counts the
   refresh duration from that pulse, so the pulse must not come early.
+- A scheduler must read only the bank of a REFpb, and the command fields only while
+  ``cmdN_valid`` is high.
 - Commands of one bank arrive in acceptance order and a REFpb arrives after every
   command the tile sent to its bank before it. The scheduler may reorder across banks,
   and within a bank it may reorder only commands that do not share an address, since
@@ -74,14 +76,17 @@ Register master
 - The master keeps the four-phase handshake and holds ``csr_write``, ``csr_addr`` and
   ``csr_wdata`` from raising ``csr_req`` until ``csr_ack`` rises.
 - Masks are written first, then ``HASH_COMMIT``. The master must not write a mask while
-  ``HASH_COMMIT`` reads 1. A commit stops both request ports until every outstanding
-  tag has been released, so it belongs in a quiet period.
+  ``HASH_COMMIT`` reads 1, because whether the write joins the pending commit depends on
+  when it reaches the ``clk`` side. A commit stops both request ports until every
+  outstanding tag has been released, so it belongs in a quiet period.
 - Staged masks that were never committed become active after ``rst_n``, because the
   ``clk`` side reloads the staged values. Software that leaves staged masks different
   from the committed ones across ``rst_n`` remaps memory.
 - ``REFRESH_INTERVAL``, ``REFRESH_DURATION`` and ``POSTPONE_LIMIT`` must be set to the
   memory's per-bank refresh interval, per-bank refresh time and allowed postponement,
   counted in ``clk`` cycles. The reset values (207, 136, 8) suit 850 MHz.
+  ``REFRESH_DURATION`` must be at least the scheduler's own per-bank refresh time,
+  because the tile reopens a bank when its own count ends and sends it commands again.
 
 
 Clocks and scan

@@ -277,8 +277,9 @@ Requests
 
 - A word is taken in every cycle where ``reqN_valid`` and ``reqN_ready`` are both high.
   Port 0 is older than port 1 in the same cycle.
-- ``reqN_ready`` is low in reset, until the configuration is loaded after ``rst_n``,
-  while a hash commit waits, and when the ports have no room. Both ports stall together.
+- ``reqN_ready`` falls within 3 ``clk`` cycles of ``rst_n`` and stays low until the
+  configuration is loaded after it. It is also low while a hash commit is pending and
+  when the port queue has no room for a pair. Both ports stall together.
 - The tag a request receives is the design's choice. The testbench treats tags as
   opaque and checks their ownership, since no tag is given to two requests that are
   outstanding at the same time.
@@ -289,15 +290,17 @@ Command lanes
 - Each lane carries at most one command a cycle and has no ready. Its commands are
   those of pseudo-channel N after the hash.
 - Within one bank, commands leave in acceptance order. Across banks the order is free.
-- A REFpb has ``cmdN_refresh`` 1, ``cmdN_bank`` the bank and every other field 0. A lane
-  never sends a REFpb while its previous REFpb has not been answered by
-  ``cplN_refresh``.
+- The command fields are meaningful only while ``cmdN_valid`` is high. When a drained
+  entry is dropped (a rewind or cancel in the specification), they can still carry it.
+- A REFpb carries only its bank. It has ``cmdN_refresh`` 1, ``cmdN_bank`` the bank and
+  every other field 0. A lane never sends a REFpb while its previous REFpb has not been
+  answered by ``cplN_refresh``.
 - A command is in flight from the cycle it is on the lane until its completion is on
   ``cplN``. Two commands to one bank, row and column with a write on either side are
   never in flight together.
 - A bank is closed from its REFpb until ``REFRESH_DURATION`` cycles after
-  ``cplN_refresh``. With the pulse in cycle c, no command to that bank is on lane N from
-  the REFpb's cycle through cycle c + ``REFRESH_DURATION``.
+  ``cplN_refresh``. With the pulse in cycle k, the first command to that bank after its
+  REFpb is on lane N in cycle k + ``REFRESH_DURATION`` + 4 at the earliest.
 - A deferred request issues within a bounded time while its bank is open and has no
   blocking entry, because of the drain priority rule (``DRAIN_STARVE_LIMIT``).
 
@@ -324,10 +327,13 @@ Register port
 
 The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` held.
 The tile raises ``csr_ack``, with ``csr_rdata`` valid while it is high for a read. The
-master drops ``csr_req``, then the tile drops ``csr_ack``. Outside reset, a read is
-acknowledged within 3 ``csr_clk`` periods and a write within 8, because a write is
-acknowledged only after the ``clk`` side has loaded it. ``csr_rdata`` is not defined
-during a write's acknowledge.
+master drops ``csr_req``, then the tile drops ``csr_ack``.
+
+Every access, read or write, is one transfer to the ``clk`` side and is acknowledged
+after the ``clk`` side has served it, about 5 to 6 ``csr_clk`` periods after ``csr_req``
+rises. ``csr_rdata`` is 0 during a write's acknowledge and while ``csr_ack`` is low,
+except that a reset drops ``csr_ack`` at once and ``csr_rdata`` clears up to 3
+``csr_clk`` periods later.
 
 
 Registers
@@ -348,7 +354,8 @@ read 0. Other addresses read 0, ignore writes and are acknowledged normally.
      - ``REFRESH_INTERVAL``
      - RW
      - last written value
-     - used by each refresh timer from its next reload
+     - a changed value restarts the refresh timers, a rewrite of the same value does
+       not
    * - 0x004
      - ``REFRESH_DURATION``
      - RW
@@ -363,19 +370,22 @@ read 0. Other addresses read 0, ignore writes and are acknowledged normally.
      - ``HASH_MASK_0`` to ``HASH_MASK_5``
      - RW
      - the staged value
-     - staged only, no effect on traffic until a commit applies
+     - staged only, no effect on traffic until a commit applies. A write that reaches
+       the ``clk`` side while a commit is pending joins that commit.
    * - 0x028
      - ``HASH_COMMIT``
      - RW (bit 0)
-     - 1 from the write of 1 until the masks apply, else 0
-     - writing 1 requests a commit. Writing 0, or 1 while a commit waits, has no
+     - 1 from the write of 1 until the masks apply, else 0, as seen when the ``clk``
+       side serves the read
+     - writing 1 requests a commit. Writing 0, or 1 while a commit is pending, has no
        further effect.
    * - 0x02C
      - ``STATUS``
      - W1C (bits 3:0)
-     - bit N set once an unknown tag was seen on ``cplN``
-     - writing 1 clears the bit. An event in the same ``clk`` cycle as the clear wins.
-       An event reaches ``STATUS`` within 8 ``csr_clk`` periods.
+     - bit N set once an unknown tag was seen on ``cplN``, as seen when the ``clk``
+       side serves the read
+     - writing 1 clears the bit. An unknown tag in the same ``clk`` cycle as the clear
+       wins.
 
 ``REFRESH_INTERVAL`` values below 16 are outside the specification's range.
 
@@ -424,14 +434,16 @@ Where requests meet
        ``STATUS`` bit N is set. A tag sent to the wrong lane leaves its own request
        unreleased, which stalls its AXI ID.
    * - ``cplN_refresh`` with no REFpb of lane N waiting
-     - Ignored.
+     - Ignored, and not flagged in ``STATUS``.
    * - A hash commit with traffic
-     - Both ports' ready fall once the commit reaches the ``clk`` side. The masks
-       apply when the front end is empty and no tag is outstanding, and ready rises in
-       the next cycle. Requests taken before use the old hash, those taken after use the
-       new one. The commit waits for every outstanding completion.
+     - Both ports' ready fall 2 ``clk`` cycles after the ``clk`` side takes the commit.
+       The masks apply once the front end is empty and no tag is outstanding, and ready
+       rises 2 cycles after they apply. Requests taken before use the old hash, those
+       taken after use the new one. The commit waits for every outstanding completion.
    * - A mask write while ``HASH_COMMIT`` reads 1
-     - Whether it is included in the waiting commit is free. Software must not do this.
+     - Joins the pending commit if it reaches the ``clk`` side before the masks apply,
+       otherwise it stays staged for the next commit. Software should not rely on
+       either.
    * - Full window, full bank queue, or no free tag
      - The request waits. The input buffer, then the dispatch buffer, then the ports
        fill, and both ports' ready fall. Nothing is dropped.
@@ -448,7 +460,7 @@ Where requests meet
    * - A register access in the first cycle after both resets end
      - Acknowledged after the reload, within 32 ``csr_clk`` periods. Reads return reset
        values.
-   * - ``csr_req`` still high when a reset ends (an access cut by the reset)
+   * - ``csr_req`` still high when a reset ends (an access cut by either reset)
      - Served as a new access after the reload. A write may therefore be performed
        twice, which leaves the same register values.
    * - A register write whose crossing is under way when ``csr_rst_n`` alone is asserted

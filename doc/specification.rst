@@ -13,8 +13,8 @@ repeated 48 times, so we plan it dense.
 
 This document is the plan of record. The port and register behaviour that a testbench
 checks is in *Queich-RRD interface*, and the rules the tile puts on its neighbours are
-in *Queich-RRD integration rules*. The RTL is not frozen. Every outline and partition
-budget below is an estimate until the first synthesis replaces it.
+in *Queich-RRD integration rules*. The outlines and partition budgets below are still
+the first estimates, to be derived again from the first synthesis.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -32,7 +32,7 @@ budget below is an estimate until the first synthesis replaces it.
    * - Redirector partition
      - ``rrd_redirector``
      - 4 (``u_redirector_0`` to ``u_redirector_3``, lane N)
-     - 23,000 each
+     - 16,000 each (23,000 in the first plan)
      - 4 x ``fakeregfile_64x64`` (deferred queues)
    * - Ordering partition
      - ``rrd_ordering``
@@ -40,10 +40,13 @@ budget below is an estimate until the first synthesis replaces it.
      - about 30,000 expected (18,000 in the first plan)
      - 4 x ``fakeregfile_128x64`` (tag records)
 
-The sizing parameter is ``WINDOW_DEPTH`` of the redirector, 32 in this plan. It is set
-once within 16 to 48 after the first synthesis, to bring the redirector nearest 23,000
-cells. Each pseudo-channel still takes and issues one request a cycle at any depth. The
-depth only sets how much is in flight before backpressure.
+The sizing parameter is ``WINDOW_DEPTH`` of the redirector. It was set once, from the
+first synthesis (``runs/2026-12-25_first_synthesis.rst``), to the depth within 16 to 48
+that brings the redirector nearest the planned 23,000 cells.
+``make synth-rrd_redirector`` gave 11,638 cells at depth 32 and 15,925 at depth 48, so
+``WINDOW_DEPTH`` is 48 and the planned redirector size is corrected to 16,000 cells.
+Each pseudo-channel still takes and issues one request a cycle at any depth. The depth
+only sets how much is in flight before backpressure.
 
 
 Request word and address map
@@ -111,13 +114,13 @@ idle bank with credits and a free tag on hand.
      - Where
      - Work
    * - 0
-     - top, port
-     - ``reqN_valid`` and ``reqN_ready`` high, word captured in the port register (or its
-       skid entry) at the end of the cycle
+     - top, port queue
+     - ``reqN_valid`` and ``reqN_ready`` high, word hashed at the pins and written into
+       the port queue at the end of the cycle
    * - 1
      - top, front end
-     - hash, tag attach, allocation registered toward ``u_ordering``, lane select,
-       write into the lane's dispatch buffer
+     - tag attach, allocation registered toward ``u_ordering``, write into the lane's
+       dispatch buffer
    * - 2
      - top to redirector
      - dispatch head drives the redirector's request inputs and spends a credit, written
@@ -133,40 +136,34 @@ idle bank with credits and a free tag on hand.
      - command lane
      - ``cmdN_valid`` high with the command
 
-An uncontended request therefore reaches its lane 5 cycles after acceptance. The
-specification's bound is 7, which leaves two cycles for a repeater stage on the
-dispatch wires if the floorplan needs one.
+An uncontended request therefore reaches its lane 5 cycles after acceptance, three
+partition cycles after it reaches the redirector's inputs. The specification's bound is
+7, which leaves two cycles for a repeater stage on the dispatch wires if the floorplan
+needs one.
 
-.. list-table:: Completion and release path (unblocked tag, no contention)
+.. list-table:: Completion path
    :header-rows: 1
 
    * - Cycle
      - Where
      - Work
-   * - c
+   * - k
      - lane
      - ``cplN_valid`` high, tag registered on entry to the redirector
-   * - c+1
+   * - k+1
      - redirector
-     - tag compared with the window, entry freed, ``done_valid`` registered
-   * - c+2
-     - top
-     - repeater register toward ``u_ordering``
-   * - c+3
-     - ordering
-     - done bit set
-   * - c+4
-     - ordering
-     - release pick, record read, successor unblocked, tag freed
-   * - c+5
-     - ordering
-     - record data loaded into the release registers
-   * - c+6
-     - release port
-     - ``relN_valid`` high
+     - tag compared with the window, a matching entry freed at the end of the cycle
+   * - k+2
+     - redirector outputs
+     - ``done_valid`` and ``done_tag``, or ``unknown_tag``, high. The freed entry can be
+       granted.
+   * - k+3
+     - ordering inputs
+     - done tag through the top's repeater register
 
-The release latency is the design's value and not part of the contract. The contract is
-the per-ID order and the throughput.
+The release ports are registered. In this design an unblocked tag with no contention
+reaches ``relN_valid`` about 5 cycles after its ``done_valid``. That figure is not part
+of the contract, which is the per-ID order and the throughput.
 
 .. list-table:: Targets the testbench measures
    :header-rows: 1
@@ -188,43 +185,50 @@ the per-ID order and the throughput.
 Front end
 =========
 
-The front end is the top level's own logic. It holds the port registers, the hash, tag
+The front end is the top level's own logic. It holds the port queue, the hash, tag
 attach and allocation, the dispatch buffers, the refresh timers, the register block and
 its crossings, the reset synchronizers and the repeater registers.
 
-Ports and ready
----------------
+Port queue and ready
+--------------------
 
-- Each port has a register and one skid entry. Port 0 is older than port 1 in the same
-  cycle.
-- ``req0_ready`` and ``req1_ready`` are one flop output and are always equal, so both
-  ports stall together. Ready is high in a cycle only if, at the end of the cycle
-  before, each port had room for one more request, the configuration was loaded, no hash
-  commit was waiting, and neither the synchronized ``rst_n`` nor the partitions' reset
-  pipeline was asserted.
+- Both ports are hashed at the pins in cycle 0 and written into one shared 4-entry
+  queue in acceptance order, port 0 before port 1 of the same cycle. The queue stands
+  for the port registers and their skid entries together.
+- ``req0_ready`` and ``req1_ready`` are one flop ANDed with the synchronized ``rst_n``,
+  so they are always equal and both ports stall together. Ready falls within 3 ``clk``
+  cycles of ``rst_n``. Otherwise ready is high in cycle t+1 only if, in cycle t, the
+  configuration was loaded, no hash commit was pending, and the queue held at most 2
+  entries at the end of the cycle, which leaves room for a pair.
 
 Tag attach and allocation
 -------------------------
 
-- Requests are processed in acceptance order, up to two a cycle. When one cannot go (no
-  usable free tag, or its lane's dispatch buffer full), it and every younger request
-  wait. This keeps tags, allocations and lanes in acceptance order, so a full lane can
-  never reorder two requests of one ID.
+- In cycle 1 the two oldest queue entries are taken. The younger goes only with the
+  older, and an entry waits when it has no usable free tag or its lane's dispatch buffer
+  has no room. This keeps tags, allocations and lanes in acceptance order, so a full lane
+  can never reorder two requests of one ID.
 - Free tags come from a 4-entry buffer per tag SRAM k (tags with ``tag[8:7] == k``),
-  filled by the ordering partition's free supply.
-- An allocation takes a tag from an SRAM other than ``last_sram[id]``, a per-ID table of
-  the SRAM of that ID's last allocated tag (256 entries of 2 bits). Two allocations in
-  one cycle take tags from two different SRAMs. Among the permitted SRAMs with a tag on
-  hand, a rotating pick starts after the SRAM used last, so the SRAMs are used evenly.
-  Tags leave each buffer in the order they were offered.
+  filled by the ordering partition's free supply. Tags leave each buffer in the order
+  they were offered.
+- The older entry's tag comes from an SRAM other than ``last_sram[id]``, a per-ID table
+  of the SRAM of that ID's last tag. The table is 256 x 2 flops with no valid bit and
+  resets to SRAM 0, so the first tag of an ID after reset avoids SRAM 0. The younger
+  entry's tag also avoids the older one's SRAM, and avoids its own ``last_sram[id]`` when
+  the two IDs differ.
+- Both picks are lowest-set-bit picks over the four buffers with a rotating start just
+  after the SRAM taken last, so the SRAMs are used evenly.
 - The allocation (``allocN_valid``, tag, ID, write flag, ``wbuf``) is registered toward
-  ``u_ordering``. ``alloc0`` is the older of two.
+  ``u_ordering``. ``alloc0`` is the older of two. An allocation reaches the ordering
+  partition in cycle 2, before its request reaches the check in cycle 3, so no done tag
+  can arrive for a tag that is not yet allocated.
 
 Dispatch and credits
 --------------------
 
-- Each lane has a two-entry dispatch buffer whose head register drives the redirector's
-  request inputs, so two requests for one pseudo-channel in a cycle go one a cycle.
+- Each lane has a two-entry dispatch buffer. Its head drives the redirector's request
+  inputs, and ``req_valid`` is high when the head is valid and the lane holds a credit.
+  Two requests for one pseudo-channel in a cycle therefore go one a cycle.
 - The front end holds 4 credits per lane, spends one per request sent, and regains one
   per ``req_credit`` pulse from the redirector. The 4 credits match the redirector's
   4-entry input buffer and cover the credit loop at one request a cycle.
@@ -232,20 +236,27 @@ Dispatch and credits
 Refresh timers
 --------------
 
-There is one timer per pseudo-channel. Timer i first fires
-floor((i + 1) x ``REFRESH_INTERVAL`` / 4) cycles after the configuration is loaded, then
-every ``REFRESH_INTERVAL`` cycles. The quarter-interval stagger keeps the four lanes
-from refreshing together. Each due is a registered one-cycle pulse on the lane's
-``refresh_due``. A new interval written later is used from each timer's next reload.
+There is one timer per pseudo-channel, and each due is a registered one-cycle pulse on
+the lane's ``refresh_due``. The timers restart on the first load after ``rst_n`` and on
+every write that changes ``REFRESH_INTERVAL``. A write of the same value does not
+restart them. With the ``clk`` side taking the transfer in cycle L and
+I = ``REFRESH_INTERVAL``, timer i first pulses in cycle L + floor((i + 1) x I / 4) + 2
+and then every I cycles. The quarter-interval stagger keeps the four lanes from
+refreshing together. A quarter that rounds to 0 counts as 1, and an interval of 0 stops
+the timers.
 
 Outstanding tags and hash commit
 --------------------------------
 
 - The outstanding count is allocations minus releases.
-- A hash commit lowers ready in the cycle after it reaches the ``clk`` side. The new
-  masks apply once the port registers, skids and dispatch buffers are empty and no tag is
-  outstanding, and ready rises again in the next cycle. Requests accepted before ready
-  fell use the old hash, those accepted after use the new one.
+- A write of 1 to ``HASH_COMMIT`` sets commit pending when the ``clk`` side takes it in
+  cycle L, and ready is low from cycle L+2.
+- The new masks apply in the cycle after the front end has seen commit pending, ready
+  low, the port queue, the dispatch buffers and the allocation registers empty, and no
+  outstanding tag. Ready rises 2 cycles after the masks apply. Requests accepted before
+  ready fell use the old hash, those accepted after use the new one.
+- A mask write that the ``clk`` side takes while the commit is pending joins it.
+  ``csr_rst_n`` cancels a pending commit.
 
 Repeaters and status
 --------------------
@@ -253,7 +264,9 @@ Repeaters and status
 - Each redirector's ``done_valid`` and ``done_tag`` are registered once in the top on
   their way to ``u_ordering``, because the four redirectors span the tile's width.
 - The redirectors' ``unknown_tag`` pulses set the sticky ``STATUS`` bits on the ``clk``
-  side, and the bits are copied to the register side.
+  side, which only ``rst_n`` resets. A ``STATUS`` write clears the bits written with 1
+  when the ``clk`` side takes it, and an unknown tag in the same cycle wins over the
+  clear. Every register transfer carries the bits back to the register side.
 
 
 Redirector partition
@@ -308,7 +321,7 @@ turns completions into outgoing tags.
        ``cmd_write``, ``cmd_wbuf``, ``cmd_tag``
      - 1, 1, 4, 16, 5, 1, 9, 9
      - out
-     - command register
+     - command register, fields meaningful only while ``cmd_valid`` is high
    * - ``cpl_valid``, ``cpl_tag``, ``cpl_refresh``
      - 1, 9, 1
      - in
@@ -321,7 +334,7 @@ turns completions into outgoing tags.
      - Value
      - Meaning
    * - ``WINDOW_DEPTH``
-     - 32 (16 to 48)
+     - 48 (16 to 48)
      - in-flight window entries
    * - ``REFRESH_LEAD``
      - 4
@@ -333,10 +346,11 @@ turns completions into outgoing tags.
 Input buffer and credits
 ------------------------
 
-The input buffer has 4 entries, and its head is the check stage's request. An entry
-leaves when it is granted or deferred, and ``req_credit`` pulses in the next cycle. A
-head that stalls (window full, queue full, slot lost) stays and is checked again in the
-next cycle, and nothing younger overtakes it.
+The input buffer has 4 entries, and its head is the check stage's request. A request at
+the partition's inputs in cycle 2 is checked in cycle 3 at the earliest. An entry leaves
+when it is granted or deferred, and ``req_credit`` pulses in the next cycle. A head that
+stalls (window full, queue full, slot lost) stays and is checked again in the next cycle,
+and nothing younger overtakes it.
 
 Lane slot
 ---------
@@ -363,10 +377,12 @@ In cycle t the head of the input buffer is deferred if any of these holds:
 - it hits a window entry, which means same bank, row and column, an entry whose address
   is known, and a write on either side.
 
-A deferred request is written into its bank queue and sets the blocking flag on every
-window entry it hits. If the bank queue is full, the head stalls instead. A queue counts
-as full when its count plus a drain of that bank in flight reaches 16, because the
-drained entry keeps its slot until it has passed its compare.
+A deferred request is written into its bank queue at head plus count and sets the
+blocking flag on every window entry it hits. If the bank queue is full, the head stalls
+instead. A bank queue counts as full at 16 entries, or at 15 while a drain of that bank
+is in flight, because the drained entry keeps a claim on its slot until it has passed
+its compare. Without the second condition a rewind takes the queue over 16 entries, and
+the deferred request overwrites the slot that the rewind returns to (design review M1).
 
 Otherwise the request asks for the slot. If granted, it is given a window entry with its
 address known at the end of t, moves to the issue register, and loads the command
@@ -383,19 +399,27 @@ In-flight window
   blocking}.
 - An entry is allocated at the grant, taking the lowest free entry. No separate
   in-flight count is needed.
+- Grants, window hits and the completion compare read the registered window, so an
+  entry freed in a cycle can be allocated again in the next cycle at the earliest.
+- Only entries whose address is known take part in hits and completion compares. A
+  drain's entry has no address until its compare passes, so until then it hits nothing.
 - An entry is freed when a completion's tag matches it, or when its drain fails the
-  compare or is cancelled.
+  compare or is cancelled. A blocking flag set on an entry that is freed in the same
+  cycle is dropped.
 - A full window stalls the check and the drain. It never drops a command.
+- The entry fields sit behind clock gates, which are open during reset. Only valid,
+  address known and blocking are reset.
 
 Deferred queues
 ---------------
 
 - One SRAM per bank group, 16 entries per bank, at address {bank[1:0], slot}.
 - An entry holds row, column, write flag, ``wbuf`` and tag.
-- Head, tail and count per bank are flops.
+- Head and count per bank are reset flops, and the tail is head plus count. SRAM
+  contents have no reset.
 - The SRAM read data is registered inside the macro and valid in the cycle after the
   read. A read and a write of one address in one cycle return the old data. The
-  queue rules above never read and write one slot in one cycle.
+  queue rules here never read and write one slot in one cycle.
 
 Drain pick, compare and rewind
 ------------------------------
@@ -404,7 +428,13 @@ Eligible banks have a count above 0, are not closed, and have no blocking window
 The pick is a lowest-set-bit pick with a rotating start just after the last picked bank
 (mask the vector above the start and pick, and pick the whole vector when that is
 empty), so every eligible bank is picked within 16 drains. A drain is picked only in a
-cycle whose slot is granted to it.
+cycle whose slot is granted to it, and it reads the SRAM at the registered head of its
+bank, so one bank drains back to back.
+
+The blocking test reads a per-bank summary of the window registered from the previous
+cycle, together with the blocks set in the previous cycle. A bank blocked in cycle t
+therefore stops draining in t+1. When a completion at the pin in cycle k frees its last
+blocking entry, the bank can drain again from k+3.
 
 .. list-table:: Drain of bank b picked in cycle t
    :header-rows: 1
@@ -421,28 +451,34 @@ cycle whose slot is granted to it.
    * - t+2
      - the command is on the lane
 
-On a hit in t+1 no command is loaded and that slot is lost. The drained entry's window
-entry is freed, every hit entry gets its blocking flag, the bank's head is set back to
-the drained entry's slot and its count gets the entry back. If the slot of t+1 went to
-another drain of the same bank, that drain is cancelled by the same rewind. Its head
-and count change is undone, it loads nothing at t+2, and its window entry is freed then.
-A deferred write into the same bank in t+1 still adds its entry at the tail. Both
-entries keep their places, so the bank's order is kept, and the bank stays out of the
-pick until the blocking entries complete. There is no hold register.
+On a hit in t+1 (the rewind, C1) no command is loaded and the drained entry's own slot
+is lost. Its window entry is freed, every hit entry gets its blocking flag, the bank's
+head is set back to the drained entry's slot and its count gets the entry back.
+
+If the slot of t+1 went to a drain of the same bank, the rewind wins over that pick's
+head and count step and cancels it. The cancelled drain loads nothing at t+2, its window
+entry is freed then, and two slots are lost. A slot of t+1 given to a checked request or
+to another bank's drain is used as granted.
+
+A request of the same bank deferred in t+1 is written at head plus count, and the
+rewind does not move that tail, so both entries keep their places and the bank's order
+is kept. The bank stops draining from t+2 until the hit entries complete. There is no
+hold register.
 
 Starvation rule
 ---------------
 
-A counter counts the slots in which an eligible drain lost to the checked request. When
-it reaches ``DRAIN_STARVE_LIMIT``, the drain outranks the checked request for one slot
-(a REFpb still goes first). The counter clears on every drain grant. With the rotating
-pick, a deferred request therefore issues within a bounded number of slots while other
-traffic passes.
+A counter counts only the slots that an eligible drain lost to a checked request. When
+it reaches ``DRAIN_STARVE_LIMIT`` (8), the drain outranks the checked request for one slot
+(a REFpb still goes first). The counter clears whenever a drain takes a slot. With the
+rotating pick, a deferred request therefore issues within a bounded number of slots
+while other traffic passes.
 
 Refresh picker
 --------------
 
-- ``refresh_due`` adds one to the pending count, which saturates at 15.
+- ``refresh_due`` is registered on entry and adds one to the pending count, which
+  saturates at 15.
 - ``round_mask`` marks the banks refreshed in this round and clears once all 16 are
   set.
 - When pending is above 0 and no next bank is held, the candidates are the banks not in
@@ -450,18 +486,29 @@ Refresh picker
   that bank) is taken first, with a rotating lowest-set-bit pick. If none is idle, the
   refresh is postponed unless pending has reached ``cfg_postpone_limit``, in which case
   the candidate with the smallest queue count is taken (ties go to the lowest bank).
+- The window part of the idle test reads the per-bank summary registered from the
+  previous cycle's window. It sees an entry from the second cycle after its grant until
+  the cycle after it is freed, so a drain's entry never counts while its address is
+  unknown.
+- The smallest-queue search runs over two register stages, and its result is taken
+  only if that bank is still a candidate.
 - The chosen bank is held in the next-bank register, and the lead counter loads
-  ``REFRESH_LEAD`` and counts down.
+  ``REFRESH_LEAD`` and counts down. For a bank chosen in cycle t the REFpb is granted in
+  t+5 at the earliest, and ``cmd_refresh`` is high in t+7 at the earliest.
 - A REFpb is granted once the lead has expired and no earlier REFpb of this lane is
   still waiting for ``cpl_refresh``. At the grant the bank is closed, pending drops by
   one, the bank's ``round_mask`` bit is set and the next bank is released.
-- The REFpb command has ``cmd_refresh`` 1, ``cmd_bank`` the bank, and every other field
-  0.
-- At ``cpl_refresh`` (registered on entry) the bank's duration counter loads
-  ``cfg_refresh_duration`` and counts down. The bank reopens when it reaches 0, so with
-  the pulse at the pin in cycle c the first check that sees the bank open is in cycle
-  c + ``REFRESH_DURATION`` + 2. Each bank has its own counter, and several banks may be
-  in their duration at once.
+- A REFpb carries only its bank. It has ``cmd_refresh`` 1, ``cmd_bank`` the bank, and
+  every other field 0.
+- ``cpl_refresh`` is registered on entry. With a REFpb waiting, the registered pulse
+  loads the bank's duration counter with ``cfg_refresh_duration``, the counter counts
+  down, and the bank reopens when it reaches 0. With ``cpl_refresh`` at the pin in
+  cycle k, the first command to that bank reaches ``cmd_*`` in cycle
+  k + ``REFRESH_DURATION`` + 4 or later. Each bank has its own counter, and several
+  banks may be in their duration at once.
+- A ``cpl_refresh`` with no REFpb waiting is ignored and not flagged.
+- The bank reopens when its own count ends, so ``REFRESH_DURATION`` must be at least
+  the scheduler's own per-bank refresh time (integration rule).
 - Commands granted before a REFpb leave before it on the lane, and nothing checked or
   drained after the grant can reach the bank, because it is closed from the grant.
 
@@ -481,9 +528,18 @@ Completions
 -----------
 
 A completion tag, registered on entry, is compared with every window entry whose address
-is known. A match frees the entry and sends ``done_valid`` and ``done_tag`` one cycle
-later, at most one a cycle. A completion that matches nothing is dropped, and
-``unknown_tag`` pulses. ``cpl_valid`` and ``cpl_refresh`` may be high in the same cycle.
+is known. With ``cpl_valid`` at the pin in cycle k, a match frees the entry, which can
+be granted again in k+2, and ``done_valid`` and ``done_tag`` are high in k+2, at most
+one a cycle. A completion that matches nothing is dropped, and ``unknown_tag`` pulses
+in k+2. ``cpl_valid`` and ``cpl_refresh`` may be high in the same cycle.
+
+Command register and reset
+--------------------------
+
+The command fields are meaningful only while ``cmd_valid`` is high. After a rewind or a
+cancel they can still carry the dropped entry. Every control bit of the partition has a
+synchronous reset. SRAM contents and data fields (input buffer, issue register, window
+entry fields) have none, because nothing reads them before they are written.
 
 
 Ordering partition
@@ -539,8 +595,9 @@ Allocation and links
 
 - An allocation whose ID has a live tail is blocked and linked behind it, and becomes
   the new tail. A tail is live when ``tail_valid`` is set and the tail tag was not
-  released in this cycle or the two before, because the tail clear lands only after the
-  record read has given the released tag's ID.
+  released in this cycle or the previous one (R10). The tail clear lands only after the
+  record read has given the released tag's ID, at the end of r+2 for a release picked
+  in cycle r, and an allocation in that same cycle wins over the clear.
 - Two allocations of one ID in one cycle link in port order (``alloc1`` behind
   ``alloc0``).
 - An allocation never takes a tag in the SRAM of its ID's last tag, so consecutive
@@ -559,8 +616,8 @@ Release with chaining
   SRAMs. The second pick may instead take the first pick's successor (its link) when
   that tag is allocated and done, so one ID also releases two a cycle.
 - Releasing a tag unblocks its successor, clears allocated and done, and makes the tag
-  free. The record read gives the release fields, which are registered onto the
-  release ports.
+  free. The record read gives the release fields, and the release outputs are
+  registered.
 - When both releases carry one ID, ``rel0`` is the older.
 - When the released tag is its ID's tail (known from the record read), ``tail_valid``
   is cleared if the tail still equals that tag.
@@ -629,27 +686,40 @@ At 1.176 ns the reset interval is 243 ns and the reset duration 160 ns.
 Crossings
 ---------
 
-- The ``csr_clk`` side holds the register values, including the staged masks. The
-  ``clk`` side holds the active configuration (interval, duration, limit and the six
-  active masks) and a staged copy of the masks.
-- Every write crosses to ``clk`` as held data qualified by a synchronized toggle, and is
-  acknowledged only after the ``clk`` side has loaded it. A write to ``HASH_COMMIT`` is
-  loaded when the ``clk`` side takes the commit request, not when the masks apply.
-- Status and the commit's completion return to ``csr_clk`` the same way.
+- The ``csr_clk`` side holds the register values, including the staged masks, and only
+  ``csr_rst_n`` resets them. The ``clk`` side holds the active configuration (interval,
+  duration, limit and the six active masks) and a staged copy of the masks. These have
+  no reset. Only the ``clk`` side's configured flag is reset, by ``rst_n``.
+- Every access is one transfer, a four-phase level request and acknowledge between the
+  domains through ``rrd_sync``. The held data settles one ``csr_clk`` cycle before the
+  request rises. We use levels and not a toggle, because a reset can only drive a level
+  to its idle value, while it could fake an edge on a toggle.
+- The ``clk`` side serves a transfer in the cycle it sees the request. A write loads
+  interval, duration, limit and the staged masks together. A write of 1 to
+  ``HASH_COMMIT`` also sets commit pending, which clears when the masks apply. A
+  ``STATUS`` write clears the bits written with 1.
+- The acknowledge carries ``STATUS`` and commit pending back as they were when the
+  transfer was served. The register side acknowledges the access only after that, about
+  5 to 6 ``csr_clk`` cycles after ``csr_req`` rises.
 
 
 Resets
 ======
 
-``rst_n`` and ``csr_rst_n`` are raw inputs. Each passes a two-stage synchronizer in its
+``rst_n`` and ``csr_rst_n`` are raw inputs. Each passes a two-stage ``rrd_sync`` in its
 own domain, because the ASAP7 scan flops have no asynchronous reset, so assertion is
-synchronized too. Each domain's synchronized reset is also synchronized into the other
-domain. The ends of every crossing (toggles and handshakes) are reset while either
-domain is. The configuration itself is reset only by its own domain's reset. ``rst_n``
-reaches the partitions through a pipeline of two flops after its synchronizer and
-arrives there as an ordinary synchronous input.
+synchronized too. The synchronizer output is sent to the other domain, where it passes
+another ``rrd_sync``, and reaches its own domain's logic through 2 more flops, so the
+far end of every crossing is held before the near end changes. The last flop has one
+copy per destination, six in the ``clk`` domain (four redirectors, the ordering
+partition and the front end). The partitions take it as an ordinary synchronous input.
 
-.. list-table:: What each reset alone does
+The ends of every crossing are reset while either domain is. The register values are
+reset only by ``csr_rst_n``. On the ``clk`` side ``rst_n`` resets every control bit and
+the configured flag, and the active configuration keeps its value but is not used until
+it is loaded again.
+
+.. list-table:: What each reset does
    :header-rows: 1
 
    * - Reset
@@ -657,37 +727,40 @@ arrives there as an ordinary synchronous input.
      - ``csr_clk`` domain
      - Afterwards
    * - ``rst_n`` alone
-     - all logic and the active configuration return to reset, every tag is free,
-       windows and queues are empty, pending refreshes and ``STATUS`` bits are 0
+     - every tag is free, windows and queues are empty, pending refreshes and
+       ``STATUS`` bits are 0, not configured
      - register values kept, crossing ends reset
-     - the register side sends its values and the ``clk`` side loads them, with the
-       staged masks applied at once (no tag is outstanding). Ready stays low until the
-       load is done, and the refresh timers start from it.
+     - the first transfer loads everything from the register side, and the masks apply
+       at once (no tag is outstanding). The refresh timers restart from it and ready
+       rises.
    * - ``csr_rst_n`` alone
      - active configuration, ``STATUS`` bits and traffic kept, crossing ends reset. A
-       hash commit not yet applied is cancelled and the active hash stays.
+       pending hash commit is cancelled and the active hash stays.
      - registers return to reset values
-     - the ``clk`` side sends its active configuration and status back, and the
-       register side reloads from it (staged masks equal the active masks). Traffic runs
-       on throughout with the unchanged hash.
+     - the first transfer reloads the registers from the active configuration before
+       any access is acknowledged, so the staged masks become the active masks. Traffic
+       runs on throughout with the unchanged hash.
    * - both
-     - all reset
-     - all reset
-     - the register side sends its reset values, as after ``rst_n``
+     - as for ``rst_n``
+     - registers return to reset values
+     - the first transfer loads the reset values, as after ``rst_n`` alone
 
-``csr_ack`` is low while either reset is asserted and stays low until the
-resynchronization is done. The resynchronization completes within 32 ``csr_clk``
-periods after the later reset ends.
+``csr_ack`` falls within 3 ``csr_clk`` cycles of ``csr_rst_n``, and within 3 ``clk`` and
+3 ``csr_clk`` cycles of ``rst_n``. It stays low until the first transfer after the
+later reset is done, which is within 32 ``csr_clk`` periods after that reset ends. An
+access cut by either reset is served again after the reload if the master keeps
+``csr_req`` high, so a write may be performed twice.
 
 Minimum length
 --------------
 
-The longest chain a reset must clear is one domain's reset reaching the crossing ends of
-the other. That is at most 3 periods of its own clock to its synchronizer output, then
-at most 3 periods of the other clock, plus the two-flop pipeline to the partitions.
-With ``csr_clk`` the slower clock this is under 4 ``csr_clk`` periods. We require twice
-that, **8 csr_clk periods (80 ns) with both clocks running**, for either reset, alone or
-together.
+A reset must last until the other domain's crossing ends have taken it. The longest
+chain is ``rst_n``, which passes the ``clk`` synchronizer, then the ``csr_clk``
+synchronizer and the crossing flop. With the uncertainty of both synchronizers the
+logic needs ``rst_n`` for 6 ``csr_clk`` periods, alone or with ``csr_rst_n``, and
+``csr_rst_n`` alone for 2. We keep the requirement at
+**8 csr_clk periods (80 ns) with both clocks running**, for either reset, alone or
+together, which leaves 2 periods of margin.
 
 
 Clocks, modes, scan and clock gating
@@ -727,16 +800,17 @@ Clocks, modes, scan and clock gating
   expect the drain compare, which starts from SRAM data, to be the redirector's tightest
   path.
 - Crossings between ``clk`` and ``csr_clk`` carry held data qualified by a
-  synchronized toggle. The data paths are bounded by a maximum delay of one ``clk``
-  period without clock latency and are false paths for hold. The reason is that the
-  data is stable for at least two ``clk`` cycles before the toggle is seen, so only
-  the spread between its bits matters.
+  synchronized level request or acknowledge. The data paths are bounded by a maximum
+  delay of one ``clk`` period without clock latency and are false paths for hold. The
+  reason is that the data is stable for at least two ``clk`` cycles before the level
+  is seen, so only the spread between its bits matters.
 - Every register has a synchronous active-low reset. Data fields (window payload,
-  links, tails, dispatch and buffer payloads) have none where nothing reads them before
-  they are written. Every control bit (valid, count, pointer, state) is reset.
+  links, tails, dispatch and buffer payloads, the active configuration) have none where
+  nothing reads them before they are written. Every control bit (valid, count, pointer,
+  state) is reset.
 - Clock gates are the kit's ICG behind ``rrd_clock_gate``. The wrapper ORs the local
-  reset into the enable, so a gated register still resets, and its test pin is on
-  ``scan_en``.
+  reset into the enable, so the gates are open during reset and a gated register still
+  resets, and its test pin is on ``scan_en``.
 - Each partition has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) of ``clk``
   flops. At the top, chain i (0 to 7) runs through the top's own ``clk`` segment, then
   redirectors 0 to 3 and the ordering partition. Chain 8 holds the ``csr_clk`` flops.
@@ -831,7 +905,7 @@ Top
 - The request, release and register pins are on the north edge, the scan pins at the
   north-west, and lane N's command and completion pins on the south edge under
   redirector N.
-- The longest top paths are the cycle 1 path from the port registers to the dispatch
+- The longest top paths are the cycle 1 path from the port queue to the dispatch
   buffers, and the done tags from the outer redirectors to the ordering partition
   (about 190 um), which is why the done tags have a repeater register.
 
@@ -903,7 +977,8 @@ Integration rules
 In short (details and reasons in *Queich-RRD integration rules*):
 
 - ``rst_n`` is asserted together with the schedulers' reset.
-- Each scheduler queue holds at least ``WINDOW_DEPTH`` + 1 commands.
+- Each scheduler queue holds at least ``WINDOW_DEPTH`` + 1 commands (49).
+- ``REFRESH_DURATION`` is at least the scheduler's own per-bank refresh time.
 - Every non-refresh command's tag returns exactly once on its own lane's ``cplN``, and
   ``cplN_refresh`` pulses once per REFpb issued.
 - Each reset lasts at least the minimum length above, with both clocks running.
