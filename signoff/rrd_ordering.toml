@@ -1,0 +1,74 @@
+include = "signoff/rrd_ordering.limits.toml"
+design = "designs/rrd_ordering.json"
+
+[files]
+synth = "build/rrd_ordering/synth.v"
+def = "build/rrd_ordering/3_detail_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rrd_ordering.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrd_ordering.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+# The bench runs the whole tile, so the other partition's SRAM needs its model here too.
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+# PORT BUDGETS
+# Derived from the top floorplan in the functional constraints.
+[[timing.port]]
+name = ["alloc0_*", "alloc1_*", "done_*", "rst_n", "free_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rel0_*", "rel1_*"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops, chained and the clock gates' test pins tied to scan_en after synthesis"
