@@ -178,6 +178,5 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - serious
      - A bank queue counts as full at 16 entries, or at 15 while a drain of that bank is
        in flight.
-     - ``redirector_pipeline_queue1`` (``make model``), which still fails: the model's
-       full test reads the drain-in-flight flag after the drain result has cleared it.
+     - ``redirector_pipeline_queue1`` (``make model``), which passes with the rule.
        Planned: full-bank-queue run of the bench.

@@ -26,4 +26,22 @@ puts "Scan swap: $swapped flops now SDFH, $left plain flops left"
 if {$left > 0} {
   error "$left flops in $level have no scan twin"
 }
+# Synthesis ties the test pin of the clock gates it infers low, so those registers would not shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "Scan swap: $gates clock gates have their test pin on scan_en"
+
 global_connect
