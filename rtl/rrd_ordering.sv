@@ -54,11 +54,11 @@ module rrd_ordering
   assign scan_out = '0;
 
   // TAG STATE
-  logic [TAGS-1:0] allocated;
+  logic [TAGS-1:0] in_use;                     // offered or allocated
   logic [TAGS-1:0] done;
   logic [TAGS-1:0] done_inverted;
   logic [TAGS-1:0] link_valid_inverted;
-  logic [TAGS-1:0] blocked;                    // waits behind an older tag of its ID
+  logic [TAGS-1:0] blocked;                    // behind an older tag of its ID, or in the chain
   logic [TAGS-1:0] link_valid;
   logic [TAGS-1:0][TAG_BITS-1:0] link;        // next tag of the same ID
   logic [TAGS-1:0][TAG_BITS-1:0] link_inverted;
@@ -144,14 +144,12 @@ module rrd_ordering
   assign behind[0] = link_old[0];
   assign behind[1] = link_old[1] || same_id;
 
-  logic [TAGS-1:0] allocating;
   logic [TAGS-1:0] allocating_behind;
   logic [TAGS-1:0] link_first;                 // link written with alloc0_tag
   logic [TAGS-1:0] link_second;                // link written with alloc1_tag
   logic [IDS-1:0]  tail_first;
   logic [IDS-1:0]  tail_second;
 
-  assign allocating = decode(alloc_valid[0], alloc_tag[0]) | decode(alloc_valid[1], alloc_tag[1]);
   assign allocating_behind = decode(behind[0], alloc_tag[0]) | decode(behind[1], alloc_tag[1]);
 
   assign link_first = decode(link_old[0], old_tail[0]);
@@ -192,6 +190,8 @@ module rrd_ordering
 
   // FREE SUPPLY
   logic [INDEX_BITS-1:0] free_index [TAG_SRAMS];
+  logic [TAGS-1:0]       free_pick;            // one free tag per SRAM
+  logic [TAGS-1:0]       offering;
 
   for (genvar k = 0; k < TAG_SRAMS; k++) begin : g_offer
     logic [1:0] taken;
@@ -202,8 +202,10 @@ module rrd_ordering
     rrd_ordering_offer u_offer (
       .clk         (clk),
       .rst_n       (rst_n),
-      .allocated   (allocated[k*SRAM_TAGS +: SRAM_TAGS]),
+      .in_use      (in_use[k*SRAM_TAGS +: SRAM_TAGS]),
       .taken       (taken),
+      .pick        (free_pick[k*SRAM_TAGS +: SRAM_TAGS]),
+      .claim       (offering[k*SRAM_TAGS +: SRAM_TAGS]),
       .offer_valid (free_valid[k]),
       .offer_index (free_index[k])
     );
@@ -225,12 +227,9 @@ module rrd_ordering
   logic [TAG_SRAMS-1:0]  head_next_valid;      // cached link corrected by late links
   tag_t                  head_next [TAG_SRAMS];
   logic [TAG_SRAMS-1:0]  head_consume;
-  logic [TAGS-1:0]       in_chain;
   logic [TAGS-1:0]       ready;
 
-  // The chain tag leaves its head register before it is released, so it is
-  // kept out of the pick here.
-  assign ready = allocated & done & ~blocked & ~in_chain;
+  assign ready = in_use & done & ~blocked;
 
   for (genvar k = 0; k < TAG_SRAMS; k++) begin : g_head
     rrd_ordering_head u_head (
@@ -282,7 +281,7 @@ module rrd_ordering
   logic [2:0][7:0]      chain_b_decoded;       // one-hot per three bits of chain_b
   logic [TAGS-1:0]      b_select;
   logic [1:0]           rotate;
-  logic [2:0]           chain_run;             // chain steps in a row while a head waits
+  logic [2:0]           pair_run;              // cycles in a row with both slots on the chain
   logic                 chain_yield;
 
   logic                 release_a;
@@ -336,10 +335,10 @@ module rrd_ordering
 
   assign release_a = chain_valid && done[chain_a];
   // Chain yield
-  // The chain would keep both slots for as long as its ID has done tags, so after CHAIN_LIMIT
-  // steps in a row with a head waiting it gives up slot 1 for one cycle. Its b tag then goes
-  // back to the head picker.
-  assign chain_yield = chain_run == 3'(CHAIN_LIMIT) && head_valid != '0;
+  // After CHAIN_LIMIT cycles in a row with both slots on the chain, slot 1 goes to a waiting
+  // head for one cycle and b goes back to its head picker. The run is counted across chain
+  // reloads, because a new chain of the same ID can start from a head.
+  assign chain_yield = pair_run == 3'(CHAIN_LIMIT) && head_valid != '0;
 
   assign release_b = release_a && chain_b_valid && (done & b_select) != '0 && chain_b[8:7] != chain_a[8:7]
                      && !chain_yield;
@@ -388,7 +387,7 @@ module rrd_ordering
       chain_b <= '0;
       chain_b_decoded <= {3{8'b0000_0001}};
       rotate <= '0;
-      chain_run <= '0;
+      pair_run <= '0;
     end else begin
       chain_valid <= next_chain_valid;
       chain_a <= next_chain_a;
@@ -400,20 +399,23 @@ module rrd_ordering
       if (head_consume != '0) begin
         rotate <= rotate + 2'd1;
       end
-      if (chain_continue && head_valid != '0) begin
-        chain_run <= chain_run + 3'd1;
-      end else begin
-        chain_run <= '0;
+      if (!release_b) begin
+        pair_run <= '0;
+      end else if (pair_run != 3'(CHAIN_LIMIT)) begin
+        pair_run <= pair_run + 3'd1;
       end
     end
   end
 
   // Late links onto released tags
-  // A tag linked behind a tag released in the cycle of the allocation, or
-  // behind a chain tag in the cycle the chain was loaded, is unblocked here.
+  // A tag linked behind a tag released in the cycle of the allocation is unblocked here, and
+  // so is one linked behind chain tag a in the cycle the chain was loaded.
+  logic [1:0] chain_late;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      late_hit[p] = late_valid[p] && release_a && !chain_b_valid && late_tail[p] == chain_a;
+      chain_late[p] = late_valid[p] && chain_valid && !chain_b_valid && late_tail[p] == chain_a;
+      late_hit[p] = 1'b0;
       for (int r = 0; r < 2; r++) begin
         if (late_valid[p] && retire_valid[r] && retire_tag[r] == late_tail[p]) begin
           late_hit[p] = 1'b1;
@@ -423,21 +425,29 @@ module rrd_ordering
   end
 
   // RELEASE AND UNBLOCK VECTORS
-  // The first chain tag that is not released leaves the chain and goes back to
-  // its head picker.
+  // The first chain tag that is not released leaves the chain and goes back to its head
+  // picker. A late link behind a lone a shares the drop decoder. The drop wins, because a
+  // dropped a still holds its successor back.
   logic            drop_valid;
   tag_t            drop_tag;
+  logic            first_valid;
+  tag_t            first_tag;
   logic [TAGS-1:0] releasing;
   logic [TAGS-1:0] unblocking;
+  logic [TAGS-1:0] entering;
 
   assign drop_valid = release_a ? chain_b_valid && !release_b : chain_valid;
   assign drop_tag = release_a ? chain_b : chain_a;
+  assign first_valid = drop_valid || chain_late != '0;
+  assign first_tag = drop_valid ? drop_tag : chain_late[0] ? late_tag[0] : late_tag[1];
 
+  // A head picked for the chain is blocked, so that it is not picked again. It stays blocked
+  // in its head register when the chain goes on instead, which is harmless there.
   always_comb begin
-    in_chain = decode(chain_valid, chain_a);
     releasing = decode(release_a, chain_a) | decode(slot1_valid, slot1_tag);
-    unblocking = decode(drop_valid, drop_tag) | decode(slot1_head != '0 && slot1_next_valid, slot1_next)
+    unblocking = decode(first_valid, first_tag) | decode(slot1_head != '0 && slot1_next_valid, slot1_next)
                  | decode(late_hit[0], late_tag[0]) | decode(late_hit[1], late_tag[1]);
+    entering = decode(reload_pick != '0, reload_tag);
   end
 
   // TAG STATE UPDATE
@@ -447,19 +457,22 @@ module rrd_ordering
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      allocated <= '0;
+      in_use <= '0;
       tail_valid_inverted <= '1;
     end else begin
-      allocated <= (allocated & ~releasing) | allocating;
+      in_use <= (in_use & ~releasing) | offering;
       tail_valid_inverted <= ~((tail_valid & ~tail_clear) | tail_first | tail_second);
     end
   end
 
-  // These are set or cleared at allocation and read only for allocated tags.
+  // Without reset
+  // Done, blocked and link valid are cleared while the tag is the free pick of its SRAM, which
+  // every tag is in the cycle it is offered, so they are known before the tag is allocated.
+  // A free tag takes no completion, link or unblock.
   always_ff @(posedge clk) begin
-    done_inverted <= ~((done & ~allocating) | completing);
-    blocked <= (blocked & ~unblocking & ~allocating) | allocating_behind;
-    link_valid_inverted <= ~((link_valid & ~allocating) | link_first | link_second);
+    done_inverted <= ~((done & ~free_pick) | completing);
+    blocked <= (blocked & ~unblocking & ~free_pick) | allocating_behind | entering;
+    link_valid_inverted <= ~((link_valid & ~free_pick) | link_first | link_second);
   end
 
   assign done = ~done_inverted;
@@ -469,7 +482,7 @@ module rrd_ordering
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (link_first[t] || link_second[t]) begin
-        link_inverted[t] <= ~(({TAG_BITS{link_first[t]}} & alloc_tag[0]) | ({TAG_BITS{link_second[t]}} & alloc_tag[1]));
+        link_inverted[t] <= link_second[t] ? ~alloc_tag[1] : ~alloc_tag[0];
       end
     end
   end
@@ -477,7 +490,7 @@ module rrd_ordering
   always_ff @(posedge clk) begin
     for (int i = 0; i < IDS; i++) begin
       if (tail_first[i] || tail_second[i]) begin
-        tail_inverted[i] <= ~(({TAG_BITS{tail_first[i]}} & alloc_tag[0]) | ({TAG_BITS{tail_second[i]}} & alloc_tag[1]));
+        tail_inverted[i] <= tail_second[i] ? ~alloc_tag[1] : ~alloc_tag[0];
       end
     end
   end
@@ -569,20 +582,20 @@ module rrd_ordering
       release_a && slot1_valid |-> chain_a[8:7] != slot1_tag[8:7];
   endproperty
 
-  property alloc_free;
+  property alloc_offered;
     @(posedge clk) disable iff (!rst_n)
-      alloc0_valid |-> !allocated[alloc0_tag];
+      alloc0_valid |-> in_use[alloc0_tag] && !done[alloc0_tag];
   endproperty
 
   assert property (distinct_slots);
-  assert property (alloc_free);
+  assert property (alloc_offered);
 
-  property alloc_free_second;
+  property alloc_offered_second;
     @(posedge clk) disable iff (!rst_n)
-      alloc1_valid |-> !allocated[alloc1_tag];
+      alloc1_valid |-> in_use[alloc1_tag] && !done[alloc1_tag];
   endproperty
 
-  assert property (alloc_free_second);
+  assert property (alloc_offered_second);
 
   property alloc_sram_apart;
     @(posedge clk) disable iff (!rst_n)
@@ -593,7 +606,7 @@ module rrd_ordering
 
   property chain_allocated;
     @(posedge clk) disable iff (!rst_n)
-      chain_valid |-> allocated[chain_a];
+      chain_valid |-> in_use[chain_a] && blocked[chain_a];
   endproperty
 
   assert property (chain_allocated);
@@ -604,5 +617,20 @@ module rrd_ordering
   endproperty
 
   assert property (chain_b_decode);
+
+  // The link and tail writes select their data by the second port's enable alone.
+  property link_ports_apart;
+    @(posedge clk) disable iff (!rst_n)
+      (link_first & link_second) == '0;
+  endproperty
+
+  assert property (link_ports_apart);
+
+  property tail_ports_apart;
+    @(posedge clk) disable iff (!rst_n)
+      (tail_first & tail_second) == '0;
+  endproperty
+
+  assert property (tail_ports_apart);
 
 endmodule

@@ -2,7 +2,7 @@
 module rrd_ordering_head (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [127:0]      ready,           // allocated, done, not blocked, not in the chain
+  input  logic [127:0]      ready,           // in use, done, not blocked
   input  logic [127:0][8:0] link,
   input  logic [127:0]      link_valid,
   input  logic              consume,
@@ -14,11 +14,8 @@ module rrd_ordering_head (
   output logic [8:0]        head_link
 );
 
-  logic [127:0] held;
+  logic [127:0] window;
   logic [127:0] request;
-  logic [127:0] after;
-  logic [127:0] grant_after;
-  logic [127:0] grant_first;
   logic [127:0] grant;
   logic [6:0]   grant_index;
   logic         grant_link_valid;
@@ -26,35 +23,21 @@ module rrd_ordering_head (
   logic         load;
 
   // PICK
-  // The held head stays ready in the tag state until it is released, so it is
-  // masked here to keep the picker from taking it a second time.
-  always_comb begin
-    held = '0;
-    held[head_index] = head_valid;
-  end
-
-  assign request = ready & ~held;
-
-  // Round robin
-  // The pick starts after the last head, because a lowest-first pick let a high tag wait behind
-  // low tags that the free supply hands out again and again.
+  // Picks go upward from the last head and start again from tag 0 one cycle after the top is
+  // passed, so a high tag never waits behind low tags that the free supply hands out again.
+  // The held head lies outside its own window.
   always_comb begin
     for (int i = 0; i < 128; i++) begin
-      after[i] = 7'(i) > head_index;
+      window[i] = !head_valid || 7'(i) > head_index;
     end
   end
 
-  rrd_lsb_pick #(.WIDTH(128)) u_pick_after (
-    .request (request & after),
-    .grant   (grant_after)
-  );
+  assign request = ready & window;
 
   rrd_lsb_pick #(.WIDTH(128)) u_pick (
     .request (request),
-    .grant   (grant_first)
+    .grant   (grant)
   );
-
-  assign grant = (request & after) != '0 ? grant_after : grant_first;
 
   always_comb begin
     grant_index = '0;
