@@ -1,0 +1,716 @@
+  // LANE HELPERS
+  longint bank_command_cycle [64];
+
+  always @(posedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      if (rst_n === 1'b1 && cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b0)
+        bank_command_cycle[{lane[1:0], cmd_bank[4*lane +: 4]}] = cycle;
+
+  function automatic longint reopen_of(input int lane, input logic [3:0] bank);
+    case (lane)
+      0: return scheduler0.reopen_at(bank);
+      1: return scheduler1.reopen_at(bank);
+      2: return scheduler2.reopen_at(bank);
+      default: return scheduler3.reopen_at(bank);
+    endcase
+  endfunction
+
+  task automatic inject_unknown(input int lane);
+    case (lane)
+      0: scheduler0.inject_unknown_tag();
+      1: scheduler1.inject_unknown_tag();
+      2: scheduler2.inject_unknown_tag();
+      default: scheduler3.inject_unknown_tag();
+    endcase
+  endtask
+
+  task automatic wait_refresh(input int lane, output logic [3:0] bank);
+    int count;
+    int waited;
+    count = refresh_count[lane];
+    waited = 0;
+    while (refresh_count[lane] == count) begin
+      @(posedge clk);
+      if (++waited > 50000) begin
+        fail($sformatf("no REFpb on lane %0d for 50000 cycles", lane));
+        break;
+      end
+    end
+    bank = last_refresh_bank[lane];
+  endtask
+
+  function automatic int open_bank(input int lane);
+    int bank;
+    do bank = int'($urandom_range(15)); while (closed[lane][bank]);
+    return bank;
+  endfunction
+
+  function automatic void phase(input string text);
+    $display("BENCH %0t cycle %0d: %s", $time, cycle, text);
+  endfunction
+
+  task automatic default_profile();
+    traffic_percent = 100;
+    id_low = 0;
+    id_high = 255;
+    lane_enable = 4'hF;
+    bank_enable = 16'hFFFF;
+    write_percent = 30;
+    row_low = 0;
+    row_high = 65535;
+    column_low = 0;
+    column_high = 31;
+    row_exclude_on = 1'b0;
+  endtask
+
+  // Interval, duration and limit load with rst_n, which starts the refresh timers.
+  task automatic load_refresh_config(input int interval, input int duration, input int limit);
+    register_write(REG_REFRESH_INTERVAL, 32'(interval));
+    register_write(REG_REFRESH_DURATION, 32'(duration));
+    register_write(REG_POSTPONE_LIMIT, 32'(limit));
+    pulse_reset(1'b1, 1'b0);
+    wait_ready();
+    for (int lane = 0; lane < 4; lane++) refresh_debt_peak[lane] = 0;
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    int     multi_cycles;
+    int     single_cycles;
+    int     start_accepted;
+    longint start_cycle;
+    longint span;
+    int     lane;
+    int     bank;
+    if (!$value$plusargs("multi_cycles=%d", multi_cycles)) multi_cycles = 6000;
+    if (!$value$plusargs("single_cycles=%d", single_cycles)) single_cycles = 3000;
+    commit_masks(random_masks());
+    set_delays(8, 40);
+    set_refresh_delays(4, 24);
+
+    // Uncontended requests to idle banks, at random alignments
+    phase("Uncontended requests to idle banks, at random alignments");
+    probe_enable = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      lane = k % 4;
+      bank = open_bank(lane);
+      send(k % 2, make_request(lane, bank, int'($urandom_range(65535)), int'($urandom_range(31)), k % 3 == 0, k));
+      wait_drained();
+      wait_cycles(int'($urandom_range(7)));
+    end
+    probe_enable = 1'b0;
+    if (pass_latency == 0) fail("no latency probe was counted");
+    if (pass_latency > 7)
+      fail($sformatf("uncontended request took %0d cycles from port to command lane, more than 7", pass_latency));
+
+    // Many IDs, then one ID, with refresh running throughout
+    phase("Many IDs, then one ID, with refresh running throughout");
+    default_profile();
+    start_accepted = accepted;
+    start_cycle = cycle;
+    window_open = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(multi_cycles);
+    id_low = 90;
+    id_high = 90;
+    wait_cycles(single_cycles);
+    window_open = 1'b0;
+    span = cycle - start_cycle;
+    traffic_on = 1'b0;
+    $display("BENCH throughput window: cycles %0d to %0d, %0d accepted, %0d released, one-ID phase %0d cycles",
+             start_cycle, cycle, accepted - start_accepted, window_releases, single_cycles);
+    $display("FIGURE requests_per_kcycle %0d", ((accepted - start_accepted) * 1000) / span);
+    $display("FIGURE releases_per_kcycle %0d", (window_releases * 1000) / span);
+    $display("FIGURE pass_latency_cycles %0d", pass_latency);
+  endtask
+
+  // PER-ID ORDER
+  task automatic test_order();
+    int backpressure_before;
+    refresh_check_on = 1'b0;
+    commit_masks(random_masks());
+
+    // Two IDs whose links and tails meet in the tag SRAMs, releases as fast as allocations
+    phase("Two IDs whose links and tails meet in the tag SRAMs, releases as fast as allocations");
+    default_profile();
+    set_delays(1, 6);
+    id_low = 5;
+    id_high = 7;
+    traffic_on = 1'b1;
+    wait_cycles(2500);
+    stop_traffic();
+    wait_drained();
+
+    // Few IDs, completions far out of order
+    phase("Few IDs, completions far out of order");
+    set_delays(1, 200);
+    id_low = 0;
+    id_high = 3;
+    write_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(3000);
+    stop_traffic();
+    wait_drained();
+
+    // One ID on both ports while lane 1 is full
+    phase("One ID on both ports while lane 1 is full");
+    set_delays(8, 40);
+    stall[1] = 1'b1;
+    for (int i = 0; i < WINDOW_DEPTH + 16; i++)
+      send(i % 2, make_request(1, i % 16, int'($urandom_range(65535)), int'($urandom_range(31)), 1'b0, 20 + i % 8));
+    wait_cycles(150);
+    if (scheduler_depth[1] < WINDOW_DEPTH)
+      fail($sformatf("lane 1 holds %0d commands, the window should be full", scheduler_depth[1]));
+    backpressure_before = backpressure_cycles;
+    for (int i = 0; i < 8; i++) begin
+      send(0, make_request(1, int'($urandom_range(15)), int'($urandom_range(65535)), 0, 1'b0, 9));
+      send(1, make_request(2, int'($urandom_range(15)), int'($urandom_range(65535)), 0, 1'b0, 9));
+      send(0, make_request(3, int'($urandom_range(15)), int'($urandom_range(65535)), 0, 1'b1, 9));
+      send(1, make_request(1, int'($urandom_range(15)), int'($urandom_range(65535)), 0, 1'b0, 9));
+    end
+    wait_cycles(300);
+    if (backpressure_cycles == backpressure_before) fail("ready never fell while lane 1 was full");
+    stall[1] = 1'b0;
+    wait_drained();
+  endtask
+
+  // SAME-ADDRESS HAZARDS
+  task automatic test_hazard();
+    int lane;
+    int bank;
+    int row;
+    int column;
+    logic first_write;
+    logic second_write;
+    logic [3:0] refreshed;
+    longint reopen;
+    commit_masks(random_masks());
+    load_refresh_config(60, 40, 8);
+    set_delays(40, 60);
+    set_refresh_delays(10, 20);
+
+    // Two accesses to one address on an idle bank, 0 to 3 cycles apart
+    phase("Two accesses to one address on an idle bank, 0 to 3 cycles apart");
+    for (int gap = 0; gap < 4; gap++)
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        lane = (gap + pattern) % 4;
+        bank = open_bank(lane);
+        row = int'($urandom_range(65535));
+        column = int'($urandom_range(31));
+        first_write = pattern == 0 || pattern == 2;
+        second_write = pattern == 1 || pattern == 2;
+        send(0, make_request(lane, bank, row, column, first_write, 1));
+        if (gap > 0) wait_cycles(gap);
+        send(gap == 0 ? 1 : int'($urandom_range(1)), make_request(lane, bank, row, column, second_write, 2));
+        if (pattern == 3) begin
+          wait_cycles(1);
+          send(0, make_request(lane, bank, row, column, 1'b1, 3));
+        end
+        wait_drained();
+      end
+
+    // Read, write, read of one address deferred behind a refresh and drained back to back
+    phase("Read, write, read of one address deferred behind a refresh and drained back to back");
+    for (int repeat_index = 0; repeat_index < 8; repeat_index++) begin
+      lane = repeat_index % 4;
+      wait_refresh(lane, refreshed);
+      row = int'($urandom_range(65535));
+      column = int'($urandom_range(31));
+      send(0, make_request(lane, refreshed, row, column, 1'b0, 11));
+      send(1, make_request(lane, refreshed, row, column, 1'b1, 12));
+      wait_cycles(1);
+      send(0, make_request(lane, refreshed, row, column, 1'b0, 13));
+      send(1, make_request(lane, refreshed, row, column ^ 1, 1'b1, 14));
+      wait_cycles(1);
+      send(0, make_request(lane, refreshed, row, column ^ 1, 1'b0, 15));
+      if (repeat_index >= 4) begin
+        send(1, make_request(lane, refreshed, row, column, 1'b1, 16));
+        send(0, make_request(lane, refreshed, row, column, 1'b1, 17));
+      end
+      wait_drained();
+    end
+
+    // A write alone in its bank queue, and a read of its address checked
+    // in each cycle around the write's drain
+    phase("A write alone in its bank queue, a read of its address around the drain");
+    for (int offset = -6; offset <= 8; offset++) begin
+      lane = (offset + 8) % 4;
+      wait_refresh(lane, refreshed);
+      row = int'($urandom_range(65535));
+      column = int'($urandom_range(31));
+      send(0, make_request(lane, refreshed, row, column, 1'b1, 21));
+      do @(posedge clk); while (reopen_of(lane, refreshed) < 0);
+      reopen = reopen_of(lane, refreshed);
+      while (cycle < reopen + offset - 4) @(posedge clk);
+      send(1, make_request(lane, refreshed, row, column, 1'b0, 22));
+      wait_drained();
+    end
+  endtask
+
+  // REFRESH AND POSTPONEMENT
+  // Every interval here is longer than the slowest REFpb answer of the
+  // schedulers, which hold a REFpb until the older commands to its bank have
+  // completed. A shorter one would let the refresh debt grow without a fault.
+  task automatic test_refresh();
+    int start_count [4];
+    commit_masks(random_masks());
+    load_refresh_config(40, 24, 4);
+    set_delays(2, 8);
+    set_refresh_delays(2, 20);
+
+    // Idle tile: one REFpb per lane each interval
+    phase("Idle tile: one REFpb per lane each interval");
+    for (int lane = 0; lane < 4; lane++) start_count[lane] = refresh_count[lane];
+    wait_cycles(1000);
+    for (int lane = 0; lane < 4; lane++)
+      if (refresh_count[lane] - start_count[lane] < 1000 / 40 - 2)
+        fail($sformatf("lane %0d: %0d REFpb in 1000 idle cycles at interval 40", lane, refresh_count[lane] - start_count[lane]));
+
+    // Eight busy banks per lane: the round ends on busy banks and waits for the limit
+    phase("Eight busy banks per lane: the round ends on busy banks and waits for the limit");
+    load_refresh_config(120, 24, 4);
+    default_profile();
+    bank_enable = 16'h00FF;
+    set_delays(40, 80);
+    set_refresh_delays(2, 16);
+    for (int lane = 0; lane < 4; lane++) refresh_debt_peak[lane] = 0;
+    traffic_on = 1'b1;
+    wait_cycles(4000);
+    stop_traffic();
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("BENCH lane %0d refresh debt peak %0d, limit %0d", lane, refresh_debt_peak[lane], config_limit);
+      if (refresh_debt_peak[lane] < config_limit - 1)
+        fail($sformatf("lane %0d never postponed to the limit (debt peak %0d)", lane, refresh_debt_peak[lane]));
+    end
+    wait_drained();
+
+    // One bank fills the window with row conflicts while refreshes wait at the limit
+    phase("One bank fills the window with row conflicts while refreshes wait at the limit");
+    load_refresh_config(100, 24, 8);
+    delay_min[0] = 150;
+    delay_max[0] = 200;
+    default_profile();
+    lane_enable = 4'b0001;
+    bank_enable = 16'h0001;
+    traffic_percent = 15;
+    traffic_on = 1'b1;
+    wait_cycles(3500);
+    stop_traffic();
+    wait_drained();
+    $display("BENCH lane 0 scheduler queue peak %0d of %0d", scheduler_peak[0], SCHEDULER_DEPTH);
+    if (scheduler_peak[0] < SCHEDULER_DEPTH)
+      fail($sformatf("lane 0 never held a full window and a REFpb (peak %0d)", scheduler_peak[0]));
+    set_delays(8, 40);
+  endtask
+
+  // DRAIN BURSTS AND STARVATION
+  task automatic test_drain();
+    logic [3:0] refreshed;
+    longint reopen;
+    longint issued;
+    int     waited;
+    commit_masks(random_masks());
+    load_refresh_config(80, 40, 6);
+
+    // Deferred bursts on two lanes with REFpbs due and the window filling
+    phase("Deferred bursts on two lanes with REFpbs due and the window filling");
+    default_profile();
+    lane_enable = 4'b0011;
+    row_high = 3;
+    column_high = 3;
+    write_percent = 50;
+    id_high = 15;
+    set_delays(20, 40);
+    set_refresh_delays(2, 16);
+    traffic_on = 1'b1;
+    wait_cycles(4000);
+    stop_traffic();
+    wait_drained();
+
+    // Every bank of lane 2 while REFpbs come and go
+    phase("Every bank of lane 2 while REFpbs come and go");
+    default_profile();
+    lane_enable = 4'b0100;
+    traffic_percent = 60;
+    set_delays(4, 12);
+    traffic_on = 1'b1;
+    wait_cycles(2000);
+    stop_traffic();
+    wait_drained();
+
+    // A request deferred behind a refresh must issue while a stream keeps the check stage busy
+    phase("A request deferred behind a refresh must issue while a stream keeps the check stage busy");
+    load_refresh_config(600, 120, 8);
+    set_delays(2, 6);
+    set_refresh_delays(40, 60);
+    wait_refresh(2, refreshed);
+    send(0, make_request(2, refreshed, int'($urandom_range(65535)), 0, 1'b0, 99));
+    bank_command_cycle[{2'd2, refreshed}] = -1;
+    default_profile();
+    lane_enable = 4'b0100;
+    bank_enable = (16'h1 << ((refreshed + 1) % 16)) | (16'h1 << ((refreshed + 2) % 16));
+    id_low = 100;
+    id_high = 110;
+    traffic_on = 1'b1;
+    do @(posedge clk); while (reopen_of(2, refreshed) < 0);
+    reopen = reopen_of(2, refreshed);
+    waited = 0;
+    while (bank_command_cycle[{2'd2, refreshed}] < 0 && waited < 1200) begin
+      @(posedge clk);
+      waited++;
+    end
+    issued = bank_command_cycle[{2'd2, refreshed}];
+    $display("BENCH deferred request on lane 2 bank %0d: bank open from cycle %0d, issued at %0d",
+             refreshed, reopen, issued);
+    if (issued < 0 || issued - reopen > 256)
+      fail($sformatf("deferred request to lane 2 bank %0d not issued within 256 cycles of its bank opening", refreshed));
+    wait_cycles(200);
+    stop_traffic();
+    wait_drained();
+    set_refresh_delays(4, 24);
+  endtask
+
+  // FULL WINDOW, FULL BANK QUEUE, NO FREE TAG, UNKNOWN TAG
+  task automatic test_limits();
+    int backpressure_before;
+    int peak;
+    logic [3:0] refreshed;
+    logic [15:0] held_row;
+    refresh_check_on = 1'b0;
+    commit_masks(random_masks());
+    set_delays(8, 40);
+
+    // Full window on lane 0
+    phase("Full window on lane 0");
+    stall[0] = 1'b1;
+    backpressure_before = backpressure_cycles;
+    for (int i = 0; i < WINDOW_DEPTH + 24; i++)
+      send(i % 2, make_request(0, i % 16, int'($urandom_range(65535)), int'($urandom_range(31)), i % 4 == 0, 30 + i % 4));
+    wait_cycles(300);
+    if (scheduler_depth[0] < WINDOW_DEPTH)
+      fail($sformatf("lane 0 holds %0d commands with completions stalled, expected a full window", scheduler_depth[0]));
+    if (backpressure_cycles == backpressure_before) fail("ready never fell with the lane 0 window full");
+    stall[0] = 1'b0;
+    wait_drained();
+
+    // Full bank queue on lane 1, held closed by a slow cpl_refresh
+    phase("Full bank queue on lane 1, held closed by a slow cpl_refresh");
+    refresh_delay_min[1] = 400;
+    refresh_delay_max[1] = 400;
+    wait_refresh(1, refreshed);
+    backpressure_before = backpressure_cycles;
+    for (int i = 0; i < 30; i++)
+      send(i % 2, make_request(1, refreshed, 7 * i + 1, int'($urandom_range(31)), i % 3 == 0, 40 + i % 4));
+    for (int i = 0; i < 10; i++)
+      send(i % 2, make_request(3, int'($urandom_range(15)), int'($urandom_range(65535)), 0, 1'b0, 50));
+    wait_cycles(250);
+    if (backpressure_cycles == backpressure_before) fail("ready never fell with the lane 1 bank queue full");
+    refresh_delay_min[1] = 4;
+    refresh_delay_max[1] = 24;
+    wait_drained();
+
+    // No free tag: the oldest request of ID 3 is held, so no later tag of ID 3 can release
+    phase("No free tag: the oldest request of ID 3 is held, so no later tag of ID 3 can release");
+    held_row = 16'($urandom);
+    hold_row[2] = held_row;
+    hold_enable[2] = 1'b1;
+    send(0, make_request(2, open_bank(2), held_row, 0, 1'b0, 3));
+    wait_cycles(20);
+    default_profile();
+    id_low = 3;
+    id_high = 3;
+    lane_enable = 4'b1011;
+    set_delays(2, 10);
+    backpressure_before = backpressure_cycles;
+    peak = 0;
+    traffic_on = 1'b1;
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge clk);
+      if (outstanding > peak) peak = outstanding;
+    end
+    traffic_on = 1'b0;
+    $display("BENCH outstanding peak %0d with one tag held", peak);
+    if (peak < 512) fail($sformatf("tags never ran out, outstanding peak %0d", peak));
+    if (peak > 520) fail($sformatf("%0d requests accepted with 512 tags", peak));
+    if (backpressure_cycles - backpressure_before < 1000) fail("ready did not stay low with no free tag");
+    hold_enable[2] = 1'b0;
+    stop_traffic();
+    wait_drained();
+
+    // Unknown completion tags set their lane's STATUS bit
+    phase("Unknown completion tags set their lane's STATUS bit");
+    default_profile();
+    set_delays(8, 40);
+    traffic_percent = 30;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    inject_unknown(3);
+    wait_cycles(100);
+    register_expect(REG_STATUS, 32'h8);
+    register_write(REG_STATUS, 32'h0);
+    register_expect(REG_STATUS, 32'h8);
+    register_write(REG_STATUS, 32'h8);
+    register_expect(REG_STATUS, 32'h0);
+    inject_unknown(0);
+    inject_unknown(2);
+    wait_cycles(100);
+    register_expect(REG_STATUS, 32'h5);
+    register_write(REG_STATUS, 32'h1);
+    register_expect(REG_STATUS, 32'h4);
+    register_write(REG_STATUS, 32'h4);
+    register_expect(REG_STATUS, 32'h0);
+
+    // Spurious cpl_refresh
+    phase("A cpl_refresh with no REFpb waiting is ignored and not flagged");
+    scheduler1.inject_spurious_refresh();
+    wait_cycles(300);
+    register_expect(REG_STATUS, 32'h0);
+    stop_traffic();
+    wait_drained();
+    if (unknown_completions != 3)
+      fail($sformatf("%0d unknown completions seen, 3 injected", unknown_completions));
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+  task automatic test_reset();
+    logic [95:0] masks;
+    commit_masks(random_masks());
+    set_delays(8, 40);
+    default_profile();
+    traffic_on = 1'b1;
+    wait_cycles(600);
+
+    // rst_n alone: the clk side reloads the registers, a read waits in the first cycle after
+    phase("rst_n alone: the clk side reloads the registers, a read waits in the first cycle after");
+    pulse_reset(1'b1, 1'b0);
+    expect_registers();
+    wait_ready();
+    wait_cycles(600);
+
+    // csr_rst_n alone with a mask staged: the hash in force stays and the registers reload from it
+    phase("csr_rst_n alone with a mask staged: the hash in force stays and the registers reload from it");
+    register_write(REG_HASH_MASK_0 + 8, 32'($urandom) & 32'hFFFF);
+    wait_cycles(int'($urandom_range(200)));
+    pulse_reset(1'b0, 1'b1);
+    expect_registers();
+    wait_cycles(1000);
+
+    // rst_n alone with a mask staged: the staged mask applies at once
+    phase("rst_n alone with a mask staged: the staged mask applies at once");
+    register_write(REG_HASH_MASK_0 + 12, 32'($urandom) & 32'hFFFF);
+    wait_cycles(int'($urandom_range(200)));
+    pulse_reset(1'b1, 1'b0);
+    expect_registers();
+    wait_ready();
+    wait_cycles(600);
+
+    // Both together
+    phase("Both together");
+    pulse_reset(1'b1, 1'b1);
+    expect_registers();
+    wait_ready();
+    wait_cycles(600);
+
+    // Both, overlapping: csr_rst_n first, rst_n 30 ns later
+    phase("Both, overlapping: csr_rst_n first, rst_n 30 ns later");
+    stop_traffic();
+    wait_drained();
+    commit_masks(random_masks());
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    #(0.37);
+    csr_rst_n = 1'b0;
+    #(30.0);
+    active_masks = '0;
+    staged_masks = '0;
+    config_interval = 207;
+    config_duration = 136;
+    config_limit = 8;
+    rst_n = 1'b0;
+    phase("both resets asserted");
+    #(reset_ns - 30.0);
+    csr_rst_n = 1'b1;
+    #(30.0);
+    rst_n = 1'b1;
+    phase("both resets released");
+    expect_registers();
+    wait_ready();
+    wait_cycles(600);
+    read_masks(masks);
+    if (masks != 0) fail("hash masks not at reset values after both resets");
+  endtask
+
+  // RESETS DURING CONFIGURATION TRANSFERS
+  task automatic test_reset_transfer();
+    logic [95:0] old_active;
+    logic [95:0] old_staged;
+    logic [95:0] readback;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [11:0] address;
+    logic        acked;
+    logic        main;
+    logic        register_port;
+    int          steps;
+    set_delays(4, 20);
+    default_profile();
+    traffic_percent = 50;
+    commit_masks(random_masks());
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int transfer = 0; transfer < 2; transfer++) begin
+        steps = transfer == 0 ? 6 : 2;
+        for (int step = 0; step < steps; step++) begin
+          main = kind != 1;
+          register_port = kind != 0;
+          if (active_masks == 0) commit_masks(random_masks());
+          if (transfer == 1) register_write(REG_HASH_MASK_0 + 4, 32'($urandom) & 32'hFFFF);
+          old_active = active_masks;
+          old_staged = staged_masks;
+          address = transfer == 0 ? REG_HASH_MASK_0 : REG_HASH_COMMIT;
+          value = transfer == 0 ? (32'($urandom) & 32'hFFFF) : 32'h1;
+
+          fork
+            master.access(1'b1, address, value, rdata, acked);
+            begin
+              repeat (transfer == 0 ? step + 1 : 2 * step + 2) @(posedge csr_clk);
+              #($urandom_range(9900) * 0.001 + 0.011);
+              if (main) rst_n = 1'b0;
+              if (register_port) csr_rst_n = 1'b0;
+              #(reset_ns);
+              if (main) rst_n = 1'b1;
+              if (register_port) csr_rst_n = 1'b1;
+            end
+          join
+
+          // Only masks 0 and 1 take part in a transfer here, the others follow the reset.
+          readback = kind == 2 ? '0 : (kind == 1 ? old_active : old_staged);
+          for (int i = 0; i < 2; i++) begin
+            register_read(REG_HASH_MASK_0 + 12'(4 * i), rdata);
+            readback[16*i +: 16] = rdata[15:0];
+          end
+          if (kind == 2) begin
+            if (readback != 0) fail($sformatf("kind both step %0d: masks %h after both resets", step, readback));
+            config_interval = 207;
+            config_duration = 136;
+            config_limit = 8;
+          end else if (kind == 1) begin
+            if (transfer == 0 && readback != old_active)
+              fail($sformatf("csr_rst_n during a mask write, step %0d: registers %h, hash in force %h", step, readback, old_active));
+            if (transfer == 1 && readback != old_active && readback != old_staged)
+              fail($sformatf("csr_rst_n during a commit, step %0d: registers %h, neither old %h nor committed %h",
+                             step, readback, old_active, old_staged));
+          end else begin
+            if (transfer == 0) begin
+              if (readback[95:16] != old_staged[95:16]
+                  || (readback[15:0] != old_staged[15:0] && readback[15:0] != value[15:0]))
+                fail($sformatf("rst_n during a mask write, step %0d: registers %h, before %h, written %h",
+                               step, readback, old_staged, value[15:0]));
+              if (acked && readback[15:0] != value[15:0])
+                fail($sformatf("rst_n during a mask write, step %0d: write acknowledged but not loaded", step));
+            end else if (readback != old_staged)
+              fail($sformatf("rst_n during a commit, step %0d: registers %h, staged %h", step, readback, old_staged));
+          end
+          active_masks = readback;
+          staged_masks = readback;
+          register_expect(REG_HASH_COMMIT, 32'h0);
+
+          wait_ready();
+          traffic_on = 1'b1;
+          wait_cycles(60);
+          stop_traffic();
+          wait_drained();
+        end
+      end
+  endtask
+
+  // MODEL CASE FROM tests/cases
+  logic [71:0] case_requests [0:4095];
+  logic [39:0] case_commands [0:4095];
+  logic [23:0] case_releases [0:4095];
+  logic [31:0] case_config [0:15];
+  int          expected_commands [64][$];
+  int          expected_releases [256][$];
+  logic        case_checking = 1'b0;
+
+  always @(posedge clk)
+    if (case_checking && rst_n === 1'b1) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b0) begin
+          int slot;
+          slot = {lane[1:0], cmd_bank[4*lane +: 4]};
+          if (expected_commands[slot].size() == 0)
+            fail($sformatf("model case: lane %0d bank %0d command beyond the expected list", lane, cmd_bank[4*lane +: 4]));
+          else if (case_commands[expected_commands[slot][0]][36:0] !== {2'(lane), cmd_bank[4*lane +: 4], cmd_row[16*lane +: 16],
+                     cmd_column[5*lane +: 5], cmd_write[lane], cmd_wbuf[9*lane +: 9]})
+            fail($sformatf("model case: lane %0d bank %0d command %h, expected %h", lane, cmd_bank[4*lane +: 4],
+                           {cmd_row[16*lane +: 16], cmd_column[5*lane +: 5], cmd_write[lane], cmd_wbuf[9*lane +: 9]},
+                           case_commands[expected_commands[slot][0]][30:0]));
+          if (expected_commands[slot].size() > 0) void'(expected_commands[slot].pop_front());
+        end
+      if (rel0_valid === 1'b1) check_case_release(rel0_id, rel0_write, rel0_wbuf);
+      if (rel1_valid === 1'b1) check_case_release(rel1_id, rel1_write, rel1_wbuf);
+    end
+
+  function automatic void check_case_release(input logic [7:0] id, input logic write, input logic [8:0] wbuf);
+    if (expected_releases[id].size() == 0)
+      fail($sformatf("model case: release of id %0d beyond the expected list", id));
+    else begin
+      if (case_releases[expected_releases[id][0]][17:0] !== {id, write, wbuf})
+        fail($sformatf("model case: id %0d released write %0b wbuf %0d, expected %h", id, write, wbuf,
+                       case_releases[expected_releases[id][0]][17:0]));
+      void'(expected_releases[id].pop_front());
+    end
+  endfunction
+
+  task automatic test_model_case();
+    int request_count;
+    int command_count;
+    int release_count;
+    logic [95:0] masks;
+    int index;
+    $readmemh("tests/cases/model_case_config.hex", case_config);
+    $readmemh("tests/cases/model_case_requests.hex", case_requests);
+    $readmemh("tests/cases/model_case_commands.hex", case_commands);
+    $readmemh("tests/cases/model_case_releases.hex", case_releases);
+    request_count = int'(case_requests[0]);
+    command_count = int'(case_commands[0]);
+    release_count = int'(case_releases[0]);
+    if ($isunknown({case_requests[0], case_commands[0], case_releases[0]}) || request_count == 0
+        || command_count != request_count || release_count != request_count) begin
+      fail($sformatf("model case files unreadable or inconsistent (%0d requests, %0d commands, %0d releases)",
+                     request_count, command_count, release_count));
+      return;
+    end
+    for (int i = 1; i <= command_count; i++)
+      expected_commands[case_commands[i][36:31]].push_back(i);
+    for (int i = 1; i <= release_count; i++)
+      expected_releases[case_releases[i][17:10]].push_back(i);
+
+    for (int i = 0; i < 6; i++) masks[16*i +: 16] = case_config[3 + i][15:0];
+    commit_masks(masks);
+    load_refresh_config(int'(case_config[0]), int'(case_config[1]), int'(case_config[2]));
+    set_delays(1, 50);
+
+    case_checking = 1'b1;
+    index = 1;
+    while (index <= request_count) begin
+      send(int'(case_requests[index][64]), case_requests[index][63:0]);
+      if (index < request_count && case_requests[index + 1][65]) begin
+        send(int'(case_requests[index + 1][64]), case_requests[index + 1][63:0]);
+        index++;
+      end
+      index++;
+      do @(posedge clk); while (driver0.depth() > 0 || driver1.depth() > 0);
+    end
+    wait_drained();
+    case_checking = 1'b0;
+    for (int slot = 0; slot < 64; slot++)
+      if (expected_commands[slot].size() > 0)
+        fail($sformatf("model case: %0d commands of lane %0d bank %0d never seen", expected_commands[slot].size(),
+                       slot / 16, slot % 16));
+    for (int id = 0; id < 256; id++)
+      if (expected_releases[id].size() > 0)
+        fail($sformatf("model case: %0d releases of id %0d never seen", expected_releases[id].size(), id));
+    $display("BENCH model case: %0d requests checked against the reference model", request_count);
+  endtask
