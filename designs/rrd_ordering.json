@@ -60,7 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=order",
+      "+test=hazard",
+      "+test=refresh",
+      "+test=drain",
+      "+test=limits",
+      "+test=reset",
+      "+test=reset_transfer",
+      "+test=model_case",
+      "+test=order +seed=2"
     ],
     "instance": "dut.u_ordering"
   },

@@ -7,9 +7,8 @@ are the faults that review showed, and C1 to C5 the cases of a second review, ea
 which held for the plan. M1 is a fault that the Murphi pipeline models
 (``formal/murphi``, ``make model``) found in the design rules. The fixes are in the
 specification. A run marked planned does not exist yet. The bench runs are
-``sustained``, ``id_order``, ``same_address``, ``refresh_postpone``, ``drain_refresh``,
-``full_resources``, ``unknown_tag``, ``reset_traffic``, ``reset_minimum``,
-``id_both_ports``, ``one_id`` and ``link_collision``. Every bench run carries the
+``workload``, ``order``, ``hazard``, ``refresh``, ``drain``, ``limits``, ``reset``,
+``reset_transfer`` and ``model_case`` (``make bench``). Every bench run carries the
 scoreboard (each accepted request issues and releases exactly once, per-ID order) and
 the lane assertions (no two commands to one address with a write in flight together, no
 command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
@@ -29,7 +28,7 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
        issue register.
      - serious
      - The window entry is allocated when the slot is granted.
-     - planned: ``same_address`` (0 to 3 cycles apart)
+     - ``hazard`` (0 to 3 cycles apart)
    * - R2
      - Drained entries were not compared with the window. A write and a read of one
        address deferred behind a refresh drained back to back and were in flight
@@ -37,54 +36,54 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - serious
      - Every drained entry is compared with the window. On a hit it goes back to its
        queue (the rewind of C1, which replaced the first fix's hold register).
-     - planned: ``same_address``
+     - ``hazard``
    * - R3
      - A drain advanced its queue before its slot was known. A REFpb or a filling
        window took the slot and the entry was lost, so its ID never released again.
      - serious
      - The slot is granted one cycle ahead, and a drain is picked only with the slot and
        a free window entry.
-     - ``redirector_pipeline`` (``make model``), planned: ``drain_refresh``
+     - ``redirector_pipeline`` (``make model``), ``drain``
    * - R4
      - A request checked in cycle c left at c+2, after its bank's REFpb took the slot at
        c+1, into a bank under refresh.
      - serious
      - Slots leave in grant order, and the bank is closed for the check and the drain
        from the REFpb's grant.
-     - planned: ``drain_refresh`` (a request in each cycle around the REFpb)
+     - ``drain`` (a request in each cycle around the REFpb)
    * - R5
      - Links in the tag SRAMs needed up to four writes a cycle on one write port when
        two tails sat in one SRAM.
      - serious
      - Links and the tail table are flops. Each record is written once, at allocation.
-     - planned: ``link_collision``, first synthesis cell count
+     - ``order``, first synthesis cell count
    * - R6
      - One ID released at most every other cycle, because its successor came from the
        record read, so a one-ID stream ran at half rate.
      - serious
      - Links in flops, the second release may take the first's successor, and
        consecutive tags of one ID sit in different SRAMs.
-     - planned: ``one_id``, one-ID phase of ``sustained``
+     - ``workload``, one-ID phase of ``workload``
    * - R7
      - Ports took transfers while their logic was in reset, and after ``rst_n`` alone
        the register port acknowledged a write that was never loaded.
      - serious
      - Ready and ``csr_ack`` are low while either reset is asserted. Each reset is
        synchronized into the other domain, and crossing ends are reset while either is.
-     - planned: ``reset_traffic``, ``reset_minimum``
+     - ``reset``, ``reset_transfer``
    * - R8
      - Gated registers missed the synchronous reset, so window valid bits survived reset
        as phantom entries, and were X from power-up.
      - serious
      - The clock-gate wrapper ORs the reset into the enable.
-     - planned: ``reset_traffic``, four-state simulation
+     - ``reset``, planned: four-state simulation
    * - R9
      - The ordering partition did not fit its first outline. Its flops alone needed
        almost all of the cell area planned.
      - serious
      - Sizing from flops, other cells and 15% growth. Outlines of about 156 x 78 um
        (ordering) and 480 x 150 um (top), derived again after the first synthesis.
-     - planned: first synthesis area report, floorplan check
+     - first synthesis area report (``runs/2026-12-25_first_synthesis.rst``), floorplan check (``make check-floorplan``)
    * - R10
      - The tail clear lands a cycle after the release, so an allocation in between
        linked behind a released tag and stayed blocked.
@@ -92,33 +91,33 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - A tail counts as live only if it was not released in this cycle or the previous
        one. The tail clear lands at the end of r+2 for a release picked in r, and an
        allocation in that cycle wins over it.
-     - ``ordering_pipeline`` (``make model``), planned: ``link_collision``
+     - ``ordering_pipeline`` (``make model``), ``order``
    * - R11
      - Two requests of one ID on different ports could be allocated out of order when
        the older one's lane was full.
      - minor
      - Allocation in acceptance order, and both ports stall together.
-     - planned: ``id_both_ports``
+     - ``order``
    * - R12
      - ``rst_n`` alone left refresh debt and old completions outside the tile, and an old
        completion could release a reused tag early.
      - minor
      - Integration rule that ``rst_n`` goes with the schedulers' reset. An unknown
        completion is dropped and sets ``STATUS``.
-     - planned: ``unknown_tag``
+     - ``limits``
    * - R13
      - The scheduler queue did not count a REFpb, so a forced refresh with a full window
        needed one entry more.
      - minor
      - Integration rule of a queue of ``WINDOW_DEPTH`` + 1, with one REFpb outstanding
        per lane (C3).
-     - planned: scheduler model assertion in every run, ``refresh_postpone``
+     - scheduler model assertion in every run, ``refresh``
    * - R14
      - ``csr_rst_n`` alone sent the reset hash across while requests of the old hash were
        in flight.
      - minor
      - ``csr_rst_n`` alone no longer changes the active configuration (C5).
-     - planned: ``reset_traffic``
+     - ``reset``
    * - R15
      - The IR split gave the top too small a share, while the bump-fed top mesh carries
        most of the drop.
@@ -135,7 +134,7 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - No hold register. A drained entry that hits goes back to its slot (head and
        count rewound), a same-bank drain picked behind it is cancelled, and its window
        entry is freed.
-     - ``redirector_pipeline_tags3`` (``make model``), planned: ``same_address``
+     - ``redirector_pipeline_tags3`` (``make model``), ``hazard``
    * - C2
      - A bank's only entry, a write, is picked, and in the next cycle a read of the same
        address is checked. The queue is empty and the write's address is not yet in the
@@ -143,7 +142,7 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - serious
      - The check defers a request while a drain of its bank is in flight, and the queue
        counts the drained slot as used until the compare.
-     - planned: ``same_address``
+     - ``hazard``
    * - C3
      - REFpb commands were not tracked. A forced REFpb waiting on a busy bank, followed
        by more REFpbs a few cycles apart, overflowed a scheduler queue sized for the
@@ -153,21 +152,21 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - ``cplN_refresh`` marks each REFpb's issue. No REFpb is granted while the previous
        one waits, and the duration counts from the pulse, with the bank closed from the
        grant.
-     - planned: ``refresh_postpone``, scheduler model assertion
+     - ``refresh``, scheduler model assertion
    * - C4
      - A deferred request waited without bound while a steady stream of passing requests
        took every slot and every freed window entry, blocking its AXI ID.
      - serious
      - After ``DRAIN_STARVE_LIMIT`` (8) slots lost by a waiting drain, the drain
        outranks the checked request for one slot. The rotating pick covers every bank.
-     - planned: ``drain_refresh``
+     - ``drain``
    * - C5
      - ``csr_rst_n`` alone in mid-traffic brought back the reset masks, which then
        became active and remapped live addresses, with no error.
      - serious
      - The active configuration lives in the ``clk`` domain and survives ``csr_rst_n``.
        The register side reloads from it, and the hash changes only on a commit.
-     - planned: ``reset_traffic`` (reads after the reset return the written data)
+     - ``reset`` (reads after the reset return the written data)
    * - M1
      - A bank queue's full test did not count a drain in flight. A request checked in the
        compare cycle of a drain of its bank saw the count after the pick and was
@@ -179,4 +178,4 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - A bank queue counts as full at 16 entries, or at 15 while a drain of that bank is
        in flight.
      - ``redirector_pipeline_queue1`` (``make model``), which passes with the rule.
-       Planned: full-bank-queue run of the bench.
+       ``limits`` fills a bank queue, planned: a rewind at a full queue in the bench.
