@@ -86,10 +86,17 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 model:
 	formal/murphi/run.sh
 
+# The picker proof, and the same proof failing on a cascade with an off-by-one
+picker:
+	formal/picker/run.sh
+
+picker-bad: picker
+	! formal/picker/run.sh tests/cases/picker_cascade_off_by_one.sv
+
 # CI
-ci: bench synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early
+ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early
 
 .DEFAULT_GOAL := synth
 
-.PHONY: synth cells cells-bad equiv equiv-bad early bench model ci \
+.PHONY: synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))
