@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement

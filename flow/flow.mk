@@ -12,7 +12,9 @@ IMAGE_SCALER ?= convert
 flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/synth.v)
 flow_sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
 flow_partitions = $(if $(filter $(FLOW_TOP_LEVEL),$(1)),$(FLOW_PARTITION_LEVELS))
-flow_abstracts = $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_DIR)/$(p)/$(p).lef $(LAYOUT_DIR)/$(p)/$(p)_slow.lib)
+VIEW_CORNERS := slow typical fast
+flow_views = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib)
+flow_abstracts = $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_DIR)/$(p)/$(p).lef $(call flow_views,$(p)))
 FLOORPLAN_SCRIPTS := $(addprefix flow/,load.tcl floorplan.tcl pins.tcl scan_swap.tcl)
 flow_floorplan_scripts = $(FLOORPLAN_SCRIPTS) $(if $(call flow_partitions,$(1)),flow/partitions.tcl flow/power_top.tcl,flow/macros.tcl flow/power_partition.tcl)
 
@@ -36,8 +38,16 @@ $(LAYOUT_DIR)/$(1)/2_global_place.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb flow/g
 $(LAYOUT_DIR)/$(1)/3_detail_place.odb: $(LAYOUT_DIR)/$(1)/2_global_place.odb flow/detail_place.tcl
 	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/detail_place.tcl),$$(@D)/logs/3_detail_place.log)
 
-$(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_slow.lib &: $(LAYOUT_DIR)/$(1)/3_detail_place.odb flow/abstract.tcl
-	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/abstract.tcl),$$(@D)/logs/4_abstract.log)
+# Each corner's view is written in a session of its own, and the LEF with the slow view.
+$(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_slow.lib &: $(LAYOUT_DIR)/$(1)/3_detail_place.odb flow/abstract.tcl flow/load.tcl
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNER=slow; \
+	  $$(call LAYOUT_TOOL_RUN,$(abspath flow/abstract.tcl),$$(@D)/logs/4_abstract_slow.log)
+
+$(foreach corner,typical fast,$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib): $(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/3_detail_place.odb flow/abstract.tcl flow/load.tcl
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNER=$$*; \
+	  $$(call LAYOUT_TOOL_RUN,$(abspath flow/abstract.tcl),$$(@D)/logs/4_abstract_$$*.log)
+
+abstract-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call flow_views,$(1))
 
 $(IMAGE_DIR)/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_detail_place.odb flow/image.tcl
 	$(call flow_env,$(1)) FLOW_IMAGE=$(abspath $(LAYOUT_DIR)/$(1))/placed_full.png QT_QPA_PLATFORM=offscreen; \
@@ -48,8 +58,8 @@ floorplan-$(1): $(LAYOUT_DIR)/$(1)/1_floorplan.odb
 place-$(1): $(LAYOUT_DIR)/$(1)/3_detail_place.odb
 check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/3_detail_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings/$(1).tcl --def $(LAYOUT_DIR)/$(1)/3_detail_place.def \
-	  --platform $(PLATFORM_DIR) $(foreach p,$(call flow_partitions,$(1)),--lef $(LAYOUT_DIR)/$(p)/$(p).lef)
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+	  --floorplan $(LAYOUT_DIR)/$(1)/1_floorplan.def --platform $(PLATFORM_DIR) $(foreach p,$(call flow_partitions,$(1)),--lef $(LAYOUT_DIR)/$(p)/$(p).lef)
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) abstract-$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
@@ -58,13 +68,16 @@ place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 layout-images: $(foreach level,$(FLOW_LEVELS),$(IMAGE_DIR)/$(level)_placed.png)
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 
-# A redirector with its west macro turned outward and a command pin on the north edge.
-# The check must fail on both, with exit code 1 (a finding, not a read error).
+# A redirector with its west macro turned outward, a command pin on the north edge and one
+# chain entered through a single inverter. The check must fail on all three, with exit code 1
+# (a finding, not a read error), and pass the chain entered through an inverter pair.
 check-floorplan-bad:
 	python3 scripts/check_floorplan.py --settings flow/settings/rrd_redirector.tcl \
 	  --def tests/cases/floorplan_bad/rrd_redirector.def --platform $(PLATFORM_DIR) > $(LAYOUT_DIR)/floorplan_bad.txt; \
 	  test $$? -eq 1
 	grep -q 'its pins must face east' $(LAYOUT_DIR)/floorplan_bad.txt
 	grep -q 'cmd_valid on the top edge' $(LAYOUT_DIR)/floorplan_bad.txt
+	grep -q 'chain 2 breaks after 0 flops' $(LAYOUT_DIR)/floorplan_bad.txt
+	! grep -q 'chain 3 ' $(LAYOUT_DIR)/floorplan_bad.txt
 
 .PHONY: floorplan place layout-images check-floorplan check-floorplan-bad

@@ -2,15 +2,44 @@ source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
+# Where the settings ask for it, the pins are placed again beside the cells that a first
+# placement without them chose, within the same edges and spans.
+if {[info exists pins_follow_cells] && $pins_follow_cells} {
+  global_placement -skip_io -density $place_density
+  set dbu [$block getDbUnitsPerMicron]
+  set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  if {[info exists partition_row]} {
+    set row_blocks [blocks_of_master $partition_row]
+  }
+  set pin_exclusions {}
+  source $::env(FLOW_DIR)/pins.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # CHECKS
+# An endpoint behind an asynchronous input has no clocked arrival, so check_setup lists it even
+# where a set_max_delay bounds it. Only endpoints that no timed path reaches stop the flow.
 tee -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-if {[regexp {unconstrained endpoint} $unconstrained]} {
-  error "unconstrained endpoints in $level"
+set listed 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> listed
+set checked 0
+set unbounded {}
+foreach line [split $unconstrained "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
+  incr checked
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0 || [llength [find_timing_paths -path_delay max -to $pin]] == 0} {
+    lappend unbounded $pin_name
+  } else {
+    puts "Bounded by a path delay alone: $pin_name"
+  }
+}
+if {$checked != $listed || [llength $unbounded] > 0} {
+  error "unconstrained endpoints in $level ($listed listed, $checked read): [lrange $unbounded 0 9]"
 }
 
 set open_supplies {}

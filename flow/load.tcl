@@ -28,15 +28,24 @@ proc match_names {names patterns} {
   return $matched
 }
 
-# SLOW CORNER
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_AO_@VT_SS_nldm_211120.lib.gz] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_@VT_SS_nldm_220122.lib.gz] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_OA_@VT_SS_nldm_211120.lib.gz] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SEQ_@VT_SS_nldm_220123.lib] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SIMPLE_@VT_SS_nldm_211120.lib.gz] { read_liberty $file }
+# CORNER
+# Every stage times the slow corner. Timing views are written one corner a session, because
+# with several corners loaded a fast view takes the slow clock-to-output.
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set corner_codes {slow SS typical TT fast FF}
+if {![dict exists $corner_codes $corner]} {
+  error "unknown corner '$corner': expected one of [dict keys $corner_codes]"
+}
+set code [dict get $corner_codes $corner]
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_AO_@VT_${code}_nldm_211120.lib.gz] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_@VT_${code}_nldm_220122.lib.gz] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_OA_@VT_${code}_nldm_211120.lib.gz] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SEQ_@VT_${code}_nldm_220123.lib] { read_liberty $file }
+foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SIMPLE_@VT_${code}_nldm_211120.lib.gz] { read_liberty $file }
+# The SRAMs have a typical view only, which every corner reads.
 foreach file [glob $platform/lib/NLDM/fakeregfile_*.lib] { read_liberty $file }
 foreach partition [split $::env(FLOW_PARTITIONS)] {
-  read_liberty $::env(FLOW_ROOT)/$partition/${partition}_slow.lib
+  read_liberty $::env(FLOW_ROOT)/$partition/${partition}_$corner.lib
 }
 
 # DESIGN

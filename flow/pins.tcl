@@ -13,7 +13,12 @@ if {[info exists pins_north_west]} {
   set north_from [expr {$die_width * $north_west_span}]
   constrain_pins [match_names $port_names $pins_north_west] [format "top:0-%.3f" $north_from]
 }
-constrain_pins [match_names $port_names $pins_north] [format "top:%.3f-%.3f" $north_from $die_width]
+set north_to $die_width
+if {[info exists pins_north_east]} {
+  set north_to [expr {$die_width * (1 - $north_east_span)}]
+  constrain_pins [match_names $port_names $pins_north_east] [format "top:%.3f-%.3f" $north_to $die_width]
+}
+constrain_pins [match_names $port_names $pins_north] [format "top:%.3f-%.3f" $north_from $north_to]
 foreach {setting edge} {pins_south bottom pins_west left pins_east right} {
   if {[info exists $setting]} {
     constrain_pins [match_names $port_names [set $setting]] $edge:*

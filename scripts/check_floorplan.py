@@ -150,7 +150,7 @@ def def_statements(path):
         raise CheckError(f"{path}: ends inside a statement or section, or without END DESIGN")
 
 
-def read_def(path):
+def read_def(path, placed=True):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "special_layers": set(),
               "rows": [], "die": None, "dbu": None}
     for section, statement in def_statements(path):
@@ -166,11 +166,14 @@ def read_def(path):
         elif section == "COMPONENTS":
             match = re.match(r"-\s+(\S+)\s+(\S+)(.*)$", statement)
             place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
-            if not match or not place:
+            if not match or (placed and not place):
                 raise CheckError(f"{path}: unplaced or unparsed component: {statement[:80]}")
-            design["components"][match.group(1)] = {
-                "master": match.group(2), "x": int(place.group(2)), "y": int(place.group(3)),
-                "orient": place.group(4)}
+            if place:
+                design["components"][match.group(1)] = {
+                    "master": match.group(2), "x": int(place.group(2)), "y": int(place.group(3)),
+                    "orient": place.group(4)}
+            else:
+                design["components"][match.group(1)] = {"master": match.group(2), "x": None, "y": None, "orient": None}
         elif section == "PINS":
             match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
             place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
@@ -221,19 +224,20 @@ class Layout:
             width, height = height, width
         return (item["x"], item["y"], item["x"] + round(width * self.dbu), item["y"] + round(height * self.dbu))
 
-    def sinks(self, net, seen=None):
-        """Pins that a net reaches, through buffers."""
+    def sinks(self, net, inversions=0, seen=None):
+        """Pins that a net reaches through buffers and inverters, with an even number of inversions."""
         seen = seen if seen is not None else set()
         if net in seen:
             return []
         seen.add(net)
         found = []
         for component, pin in self.design["nets"].get(net, []):
-            if component != "PIN" and BUFFER.match(self.master(component)) and pin == "A":
+            master = self.master(component) if component != "PIN" else ""
+            if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                 output = self.pin_net.get((component, "Y"))
                 if output:
-                    found.extend(self.sinks(output, seen))
-            else:
+                    found.extend(self.sinks(output, inversions + bool(INVERTER.match(master)), seen))
+            elif inversions % 2 == 0:
                 found.append((component, pin))
         return found
 
@@ -281,24 +285,36 @@ def check_settings(settings, is_top, failures):
         failures.append(f"settings: channel {settings['channel']} um, at most {CHANNEL_MAX_UM}")
 
 
-def check_outline(layout, settings, is_top, failures, figures):
-    dbu = layout.dbu
-    die = layout.design["die"]
-    margin = round(float(settings["core_margin"]) * dbu)
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0
+def sized_area(layout, settings):
     sized = 0.0
     for name, item in layout.design["components"].items():
-        box = layout.box(name)
-        area = (box[2] - box[0]) * (box[3] - box[1])
-        used += area
         if layout.masters[item["master"]]["class"] == "BLOCK":
-            sized += area / dbu / dbu
+            if item["x"] is None:
+                raise CheckError(f"block {name} is not placed in the floorplan")
+            box = layout.box(name)
+            sized += (box[2] - box[0]) * (box[3] - box[1]) / layout.dbu / layout.dbu
         elif FLOP.match(item["master"]):
             sized += FLOP_AREA * GROWTH
         elif item["master"] != settings["tap_cell"]:
             sized += OTHER_CELL_AREA * GROWTH
+    return sized
+
+
+def check_outline(layout, floorplan, settings, is_top, failures, figures):
+    # The sizing method counts the floorplan's cells, since its growth already stands for
+    # the buffers that placement and repair add. The placed area is judged on the placed cells.
+    dbu = layout.dbu
+    die = layout.design["die"]
+    if floorplan.design["die"] != die:
+        raise CheckError("the floorplan and the placed layout have different dies")
+    margin = round(float(settings["core_margin"]) * dbu)
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0
+    for name in layout.design["components"]:
+        box = layout.box(name)
+        used += (box[2] - box[0]) * (box[3] - box[1])
+    sized = sized_area(floorplan, settings)
     utilization = sized * dbu * dbu / core_area
     placed = used / core_area
     aspect = (core[2] - core[0]) / (core[3] - core[1])
@@ -425,12 +441,14 @@ def check_pins(layout, settings, macro_boxes, row, is_top, failures, figures):
     dbu = layout.dbu
     die = layout.design["die"]
     interfaces = []
+    north = [die[0], die[2]]
     if "pins_north_west" in settings:
-        span = float(settings["north_west_span"]) * (die[2] - die[0])
-        interfaces.append((settings["pins_north_west"], "top", (die[0], die[0] + span)))
-        interfaces.append((settings["pins_north"], "top", (die[0] + span, die[2])))
-    else:
-        interfaces.append((settings["pins_north"], "top", None))
+        north[0] = die[0] + float(settings["north_west_span"]) * (die[2] - die[0])
+        interfaces.append((settings["pins_north_west"], "top", (die[0], north[0])))
+    if "pins_north_east" in settings:
+        north[1] = die[2] - float(settings["north_east_span"]) * (die[2] - die[0])
+        interfaces.append((settings["pins_north_east"], "top", (north[1], die[2])))
+    interfaces.append((settings["pins_north"], "top", tuple(north)))
     for key, edge in (("pins_south", "bottom"), ("pins_west", "left"), ("pins_east", "right")):
         if key in settings:
             interfaces.append((settings[key], edge, None))
@@ -565,6 +583,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan", help="the floorplan's DEF, for the sizing method; the placed DEF if not given")
     parser.add_argument("--lef", action="append", default=[], help="a partition's abstract")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
@@ -581,9 +600,10 @@ def main():
         for path in kit_lefs + arguments.lef:
             read_lef(path, masters)
         layout = Layout(read_def(arguments.def_file), masters)
+        floorplan = Layout(read_def(arguments.floorplan, placed=False), masters) if arguments.floorplan else layout
         is_top = "partition_row" in settings
         check_settings(settings, is_top, failures)
-        core = check_outline(layout, settings, is_top, failures, figures)
+        core = check_outline(layout, floorplan, settings, is_top, failures, figures)
         macro_boxes, row, above = [], [], []
         if is_top:
             row, above = check_partitions(layout, settings, failures, figures)

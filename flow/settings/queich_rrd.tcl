@@ -21,10 +21,13 @@ set tap_limit 30.0
 # PINS
 set pin_hor_layer M4
 set pin_ver_layer M5
-set pins_north {clk csr_clk rst_n csr_rst_n req0_* req1_* rel0_* rel1_* csr_*}
-set pins_north_west {scan_*}
-set north_west_span 0.25              ;# share of the north edge from its west end
+set pins_north {clk rst_n scan_en rel0_* rel1_*}  ;# over the ordering partition, whose releases leave north
+set pins_north_west {scan_in* scan_out* csr_* req0_*}
+set pins_north_east {req1_*}
+set north_west_span 0.3               ;# share of the north edge from its west end, up to the ordering partition
+set north_east_span 0.3               ;# the same from the east end
 set lane_pins {cmd@_* cpl@_*}         ;# @ is the lane, placed under u_redirector_@
+set pins_follow_cells 1
 
 # POWER
 set power_script power_top.tcl

@@ -5,7 +5,7 @@ BUSBITCHARS "[]" ;
 DESIGN rrd_redirector ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 82944 43200 ) ;
-COMPONENTS 12 ;
+COMPONENTS 15 ;
     - u_queue_0 fakeregfile_64x64 + FIXED ( 1080 1104 ) N ;
     - u_queue_1 fakeregfile_64x64 + FIXED ( 33112 1104 ) N ;
     - u_queue_2 fakeregfile_64x64 + FIXED ( 41472 1104 ) FN ;
@@ -18,6 +18,9 @@ COMPONENTS 12 ;
     - chain_flop_5 SDFHx1_ASAP7_75t_R + PLACED ( 30000 35100 ) N ;
     - chain_flop_6 SDFHx1_ASAP7_75t_R + PLACED ( 32000 35100 ) N ;
     - chain_flop_7 SDFHx1_ASAP7_75t_R + PLACED ( 34000 35100 ) N ;
+    - scan_invert_2 INVx1_ASAP7_75t_R + PLACED ( 20000 32400 ) N ;
+    - scan_invert_3a INVx1_ASAP7_75t_R + PLACED ( 21000 32400 ) N ;
+    - scan_invert_3b INVx1_ASAP7_75t_R + PLACED ( 22000 32400 ) N ;
 END COMPONENTS
 PINS 20 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -107,26 +110,29 @@ BLOCKAGES 4 ;
     - PLACEMENT + SOFT RECT ( 50372 1104 ) ( 54098 29104 ) ;
     - PLACEMENT + SOFT RECT ( 69238 1104 ) ( 72964 29104 ) ;
 END BLOCKAGES
-NETS 20 ;
+NETS 23 ;
     - clk ( PIN clk ) ( chain_flop_0 CLK ) ( chain_flop_1 CLK ) ( chain_flop_2 CLK ) ( chain_flop_3 CLK ) ( chain_flop_4 CLK ) ( chain_flop_5 CLK ) ( chain_flop_6 CLK ) ( chain_flop_7 CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( chain_flop_0 SE ) ( chain_flop_1 SE ) ( chain_flop_2 SE ) ( chain_flop_3 SE ) ( chain_flop_4 SE ) ( chain_flop_5 SE ) ( chain_flop_6 SE ) ( chain_flop_7 SE ) + USE SIGNAL ;
     - req_valid ( PIN req_valid ) ( chain_flop_0 D ) + USE SIGNAL ;
     - cmd_valid ( PIN cmd_valid ) ( chain_flop_1 D ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_flop_0 SI ) + USE SIGNAL ;
-    - scan_out[0] ( chain_flop_0 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( chain_flop_1 SI ) + USE SIGNAL ;
-    - scan_out[1] ( chain_flop_1 QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
-    - scan_in[2] ( PIN scan_in[2] ) ( chain_flop_2 SI ) + USE SIGNAL ;
-    - scan_out[2] ( chain_flop_2 QN ) ( PIN scan_out[2] ) + USE SIGNAL ;
-    - scan_in[3] ( PIN scan_in[3] ) ( chain_flop_3 SI ) + USE SIGNAL ;
-    - scan_out[3] ( chain_flop_3 QN ) ( PIN scan_out[3] ) + USE SIGNAL ;
     - scan_in[4] ( PIN scan_in[4] ) ( chain_flop_4 SI ) + USE SIGNAL ;
-    - scan_out[4] ( chain_flop_4 QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
     - scan_in[5] ( PIN scan_in[5] ) ( chain_flop_5 SI ) + USE SIGNAL ;
-    - scan_out[5] ( chain_flop_5 QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
     - scan_in[6] ( PIN scan_in[6] ) ( chain_flop_6 SI ) + USE SIGNAL ;
-    - scan_out[6] ( chain_flop_6 QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
     - scan_in[7] ( PIN scan_in[7] ) ( chain_flop_7 SI ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( scan_invert_2 A ) + USE SIGNAL ;
+    - scan_in_2_inverted ( scan_invert_2 Y ) ( chain_flop_2 SI ) + USE SIGNAL ;
+    - scan_in[3] ( PIN scan_in[3] ) ( scan_invert_3a A ) + USE SIGNAL ;
+    - scan_in_3_inverted ( scan_invert_3a Y ) ( scan_invert_3b A ) + USE SIGNAL ;
+    - scan_in_3_restored ( scan_invert_3b Y ) ( chain_flop_3 SI ) + USE SIGNAL ;
+    - scan_out[0] ( chain_flop_0 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - scan_out[1] ( chain_flop_1 QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - scan_out[2] ( chain_flop_2 QN ) ( PIN scan_out[2] ) + USE SIGNAL ;
+    - scan_out[3] ( chain_flop_3 QN ) ( PIN scan_out[3] ) + USE SIGNAL ;
+    - scan_out[4] ( chain_flop_4 QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
+    - scan_out[5] ( chain_flop_5 QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
+    - scan_out[6] ( chain_flop_6 QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
     - scan_out[7] ( chain_flop_7 QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
 END NETS
 END DESIGN

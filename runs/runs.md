@@ -2,3 +2,14 @@
 |---|---|---|---|---|---|---|---|---|---|---|
 | 2026-12-25 | first_synthesis | rrd_redirector | synthesis (depth 32) | | | | | | 11,638 | |
 | 2026-12-25 | first_synthesis | rrd_redirector | synthesis (depth 48) | | | | | | 15,925 | |
+| 2026-12-25 | rrd_redirector_repair_timing | rrd_redirector | placement, repair_design only | +138.2 | 0 | not kept | 0 | not run | not kept | 3,384 |
+| 2026-12-25 | rrd_redirector_repair_timing | rrd_redirector | placement, with repair_timing | +58.2 | 0 | -4.9 | 0 | not run | 17,157 | 3,390 |
+| 2026-12-25 | rrd_ordering_rework | rrd_ordering | placement (RTL 1e0ec1e) | +21.9 | 0 | -11.0 | 0 | not run | 62,649 | 10,558 |
+| 2026-12-25 | rrd_ordering_rework | rrd_ordering | placement (RTL cbf9070) | +23.3 | 0 | -11.2 | 0 | not run | 58,736 | 9,779 |
+| 2026-12-25 | queich_rrd_views | queich_rrd | placement, views by corner (scratch copy) | -124.4 | -1,192.9 | +21.6 | 245 | not run | 14,279 | 42,292 |
+| 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, scan_en over ordering (scratch copy) | -90.4 | -695.7 | +21.6 | 272 | not run | 14,392 | 42,331 |
+| 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, pins again, strip blocked (scratch copy) | -87.6 | -571.2 | +21.6 | 354 | not run | 13,922 | 42,294 |
+| 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, lane regions (scratch copy) | -350.9 | -145,782 | +21.6 | 822 | not run | 16,567 | 42,547 |
+| 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, pins again, strip blocked | -225.6 | -5,088.5 | +21.6 | 1,058 | not run | 13,421 | 41,614 |
+| 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, pins again | -59.7 | -333.9 | +21.6 | 0 | not run | 13,411 | 41,630 |
+| 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, scan_en in the middle (scratch copy) | -72.8 | -349.0 | +21.6 | 131 | not run | 13,159 | 41,600 |
