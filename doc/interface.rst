@@ -11,6 +11,9 @@ port is synchronous to ``csr_clk``, which is asynchronous to ``clk``.
 Budgets below are the external delays the tile is timed with, from the rising edge of
 the port's clock. Every port is driven by a BUFx2 (RVT) and loads 10 fF. Field layouts,
 the address decode, the hash and cycle counts are in *Queich-RRD specification*.
+The edges are those the layout flow places the pins on (``flow/settings/queich_rrd.tcl``,
+make place at commit 37e3d81). Their order along an edge is left to the placer and is
+not part of the interface, and the edges can move until the RTL freeze.
 
 
 Ports
@@ -28,31 +31,31 @@ Ports
    * - ``clk``
      - 1
      - in
-     - north
+     - north, over the ordering partition
      - 
      - main clock, 1.176 ns (10 ns in shift)
    * - ``csr_clk``
      - 1
      - in
-     - north
+     - north-west
      - 
      - register port clock, 10 ns
    * - ``rst_n``
      - 1
      - in
-     - north
+     - north, over the ordering partition
      - asynchronous
      - active-low reset of the ``clk`` domain
    * - ``csr_rst_n``
      - 1
      - in
-     - north
+     - north-west
      - asynchronous
      - active-low reset of the ``csr_clk`` domain
    * - ``scan_en``
      - 1
      - in
-     - north-west
+     - north, over the ordering partition
      - 4.0 ns in shift
      - shift enable, 0 in functional mode
    * - ``scan_in``
@@ -80,19 +83,19 @@ Ports
    * - ``reqN_valid``
      - 1
      - in
-     - north (port 0 west, port 1 east)
+     - north-west (port 0), north-east (port 1)
      - 530 ps
      - a request word is offered
    * - ``reqN_data``
      - 64
      - in
-     - north
+     - north-west (port 0), north-east (port 1)
      - 530 ps
      - request word (address, write flag, ``wbuf``, AXI ID)
    * - ``reqN_ready``
      - 1
      - out
-     - north
+     - north-west (port 0), north-east (port 1)
      - 530 ps
      - the port can take a word this cycle (``req0_ready`` always equals ``req1_ready``)
 

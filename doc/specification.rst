@@ -13,8 +13,9 @@ repeated 48 times, so we plan it dense.
 
 This document is the plan of record. The port and register behaviour that a testbench
 checks is in *Queich-RRD interface*, and the rules the tile puts on its neighbours are
-in *Queich-RRD integration rules*. The outlines and partition budgets below are still
-the first estimates, to be derived again from the first synthesis.
+in *Queich-RRD integration rules*. The sizes below come from the first synthesis and
+the outlines are derived from them by the flow. The RTL is not frozen, so both will
+change until the RTL freeze fixes the outlines.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -22,31 +23,43 @@ the first estimates, to be derived again from the first synthesis.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Logic cells (flops)
      - Macros
    * - Top
      - ``queich_rrd``
      - 1
-     - 8,000
+     - 8,754 (1,814)
      - none of its own
    * - Redirector partition
      - ``rrd_redirector``
      - 4 (``u_redirector_0`` to ``u_redirector_3``, lane N)
-     - 16,000 each (23,000 in the first plan)
+     - 15,915 (2,585) each
      - 4 x ``fakeregfile_64x64`` (deferred queues)
    * - Ordering partition
      - ``rrd_ordering``
      - 1 (``u_ordering``)
-     - about 30,000 expected (18,000 in the first plan)
+     - 53,746 (9,495)
      - 4 x ``fakeregfile_128x64`` (tag records)
+
+The partition figures are from ``make cells`` at commit 37e3d81. The top's figure is
+from its synthesis in ``make place`` at the same commit, which synthesizes the top
+again against the partitions' new views. Logic cells are the standard cells without
+buffers and tie cells.
+
+The first plan had 23,000 cells per redirector and 18,000 for the ordering partition,
+and the ordering partition was later expected near 30,000. Both ordering figures were
+low. The partition's 9,495 flops are close to the 9,700 planned. The excess is the
+logic around them, mainly the link and tail writes (per-tag decoders and write
+multiplexers) and reads (the tail lookup of both allocations, the chain's two link reads
+in series and the head pickers' link copies). The synthesis report does not split the
+cells by structure, so that attribution is read from the RTL and not measured.
 
 The sizing parameter is ``WINDOW_DEPTH`` of the redirector. It was set once, from the
 first synthesis (``runs/2026-12-25_first_synthesis.rst``), to the depth within 16 to 48
-that brings the redirector nearest the planned 23,000 cells.
+that brings the redirector nearest the first plan's 23,000 cells.
 ``make synth-rrd_redirector`` gave 11,638 cells at depth 32 and 15,925 at depth 48, so
-``WINDOW_DEPTH`` is 48 and the planned redirector size is corrected to 16,000 cells.
-Each pseudo-channel still takes and issues one request a cycle at any depth. The depth
-only sets how much is in flight before backpressure.
+``WINDOW_DEPTH`` is 48. Each pseudo-channel still takes and issues one request a cycle
+at any depth. The depth only sets how much is in flight before backpressure.
 
 
 Request word and address map
@@ -584,51 +597,178 @@ State
 -----
 
 - Tag bits 8:7 select one of the four ``rrd_sram_128x64``. Each tag's record {ID, write,
-  ``wbuf``} is written once, at allocation, so each SRAM takes at most one write a
+  ``wbuf``} is written once, at allocation. ``alloc0`` and ``alloc1`` always take tags
+  of different SRAMs (the front end's tag pick), so each SRAM takes at most one write a
   cycle.
-- Everything that changes later is in flops: per tag allocated, done, blocked, offered,
-  ``link[8:0]`` and ``link_valid``, and per ID ``tail[8:0]`` and ``tail_valid``. That
-  is 9,728 flops, which is why the partition is planned near 30,000 cells.
+- Everything that changes later is in flops.
+
+.. list-table:: Ordering state
+   :header-rows: 1
+
+   * - Name
+     - Per
+     - Bits
+     - Reset
+     - Meaning
+   * - ``in_use``
+     - tag
+     - 1
+     - 0
+     - offered or allocated, set at the offer and cleared at the release
+   * - ``done``
+     - tag
+     - 1
+     - none
+     - the tag's completion has arrived
+   * - ``blocked``
+     - tag
+     - 1
+     - none
+     - linked behind an older tag of its ID, or held in the chain register
+   * - ``link``, ``link_valid``
+     - tag
+     - 9, 1
+     - none
+     - next tag of the same ID
+   * - ``tail``, ``tail_valid``
+     - ID
+     - 9, 1
+     - ``tail_valid`` 0
+     - youngest tag of the ID
+
+That is 9,216 flops, and 9,495 with the head, chain, free supply and release registers.
+
+- ``done``, ``blocked`` and ``link_valid`` are not reset. They are cleared in every
+  cycle in which the tag is its SRAM's free pick (its lowest tag not in use), which every
+  tag is in the cycle it is offered, so they are known before the tag can be allocated. A free tag takes no
+  completion, link or unblock.
+- ``link`` and ``tail`` are read only behind their valid bits. The ASAP7 scan flops
+  have only an inverted output, so the link and tail arrays (and ``done``,
+  ``link_valid`` and ``tail_valid``) are stored inverted.
 
 Allocation and links
 --------------------
 
 - An allocation whose ID has a live tail is blocked and linked behind it, and becomes
-  the new tail. A tail is live when ``tail_valid`` is set and the tail tag was not
-  released in this cycle or the previous one (R10). The tail clear lands only after the
-  record read has given the released tag's ID, at the end of r+2 for a release picked
-  in cycle r, and an allocation in that same cycle wins over the clear.
+  the new tail. Otherwise it starts a new list and is not blocked.
 - Two allocations of one ID in one cycle link in port order (``alloc1`` behind
-  ``alloc0``).
+  ``alloc0``, ``alloc1`` the tail).
 - An allocation never takes a tag in the SRAM of its ID's last tag, so consecutive
   tags of one ID sit in different SRAMs.
+- A link written at the end of a cycle was missed by the head and chain registers and
+  by the releases of that cycle. Each link is therefore kept for one cycle and applied
+  late: to a head register's copy of its head's link, to a chain tag that has no
+  successor yet, or as an unblock when the tail it was linked behind was released in
+  the cycle of the allocation.
+
+The tail table is cleared one cycle after a release, once the record read has given the
+released tag's ID (R10). For a tag released in cycle r:
+
+- The ID's ``tail_valid`` is cleared at the end of r+1, and only when nothing is linked
+  behind the released tag. An allocation of that ID in r+1 wins over the clear.
+- An allocation in r+1 still reads the released tag as its tail. It compares the tail
+  with the tags released in r and starts a new list when one matches.
+- An allocation in r links behind the released tag, and the late link unblocks it at
+  the end of r+1.
+
+So an allocation that reads a tail released in this cycle or the previous one is never
+left blocked.
 
 Done
 ----
 
 Up to four done tags a cycle set their done bits.
 
+Head pickers
+------------
+
+There is one head picker per SRAM. Its register holds one releasable head (in use, done
+and not blocked) with a copy of the head's link. When the head is taken, or the register
+is empty, the picker takes the lowest releasable tag above the held head's index. When
+there is none above, the register stays empty for one cycle and the next pick starts
+from tag 0. Picking upward keeps a high tag from waiting behind low tags, which the free
+supply hands out again first.
+
 Release with chaining
 ---------------------
 
-- A tag is releasable when it is allocated, done and not blocked.
-- Two tags are picked a cycle from different SRAMs, with a rotating start over the
-  SRAMs. The second pick may instead take the first pick's successor (its link) when
-  that tag is allocated and done, so one ID also releases two a cycle.
-- Releasing a tag unblocks its successor, clears allocated and done, and makes the tag
-  free. The record read gives the release fields, and the release outputs are
-  registered.
+The chain register holds a list tag a and, when its link is known, the tag b linked
+behind it. Each cycle has two release slots.
+
+- Slot 0 releases a when a is done.
+- Slot 1 releases b when a is released, b is done and b is in another SRAM than a. The
+  chain then moves on to the tag after b and the tag after that, which takes two link
+  reads in series. This lets one ID release two tags a cycle.
+- Otherwise slot 1 takes a waiting head from an SRAM other than a's and other than the
+  head being loaded into the chain, and that head's successor is unblocked.
+- The first chain tag that is not released (a when it is not done, else b) is unblocked
+  and goes back to its head picker.
+- When the chain does not move on, it is loaded from a head, picked with a rotating start
+  over the SRAMs, and that tag is released in slot 0 from the next cycle.
 - When both releases carry one ID, ``rel0`` is the older.
-- When the released tag is its ID's tail (known from the record read), ``tail_valid``
-  is cleared if the tail still equals that tag.
+- A release clears ``in_use``, so the tag is free from the next cycle.
+
+.. list-table:: Release of a tag in cycle r
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - r
+     - slot taken, record read from the tag's SRAM, ``in_use`` cleared at the end of the
+       cycle
+   * - r+1
+     - record data registered into the release outputs, ``tail_valid`` cleared at the end
+       of the cycle when the tag was its ID's tail
+   * - r+2
+     - ``relN_valid`` high with the tag and its record
+
+The chain may hold both slots for at most 4 cycles in a row (``CHAIN_LIMIT``) while
+another head waits. The count runs across chain reloads, because a tag dropped from the
+chain goes back to its head picker and can start a new chain of the same ID. After 4
+such cycles, in the first cycle in which any head waits, slot 1 is taken off the chain
+for one cycle. Then b goes back to its head picker, the chain is loaded from a waiting
+head, and slot 1 takes a second waiting head if one is ready in another SRAM. The count
+then starts again.
 
 Free supply
 -----------
 
-Each SRAM offers its lowest tag that is neither allocated nor offered, one a cycle,
-while it holds a credit. The ordering partition holds 4 credits per SRAM, matching the
-front end's 4-entry buffer, spends one per offer and regains one per allocation of a
-tag of that SRAM.
+Each SRAM offers its lowest tag that is not in use, one a cycle, while it holds a credit.
+The ordering partition holds 4 credits per SRAM, matching the front end's 4-entry
+buffer, spends one per offer and regains one per allocation of a tag of that SRAM. The
+offered tag is in use from the end of the cycle in which it is picked, and
+``free_valid`` and ``free_tagk`` are registered, so they show it in the next cycle.
+
+Assertions
+----------
+
+``rrd_ordering`` carries these assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Holds that
+     - Because
+   * - ``alloc_sram_apart``
+     - two allocations in one cycle take tags of different SRAMs
+     - each SRAM has one write port, and the front end guarantees it
+   * - ``link_ports_apart``, ``tail_ports_apart``
+     - the two link write ports, and the two tail write ports, never write one entry in
+       a cycle
+     - each write selects its data by the second port's enable alone
+   * - ``alloc_offered``, ``alloc_offered_second``
+     - an allocated tag is in use and not done
+     - only offered tags may be allocated
+   * - ``distinct_slots``
+     - the two releases of a cycle read different SRAMs
+     - each SRAM has one read port
+   * - ``chain_allocated``
+     - chain tag a is in use and blocked
+     - a tag in the chain must not be picked again as a head
+   * - ``chain_b_decode``
+     - the registered decode of b equals b
+     - the link read behind b starts from that decode
 
 
 Register map
@@ -807,7 +947,8 @@ Clocks, modes, scan and clock gating
 - Every register has a synchronous active-low reset. Data fields (window payload,
   links, tails, dispatch and buffer payloads, the active configuration) have none where
   nothing reads them before they are written. Every control bit (valid, count, pointer,
-  state) is reset.
+  state) is reset, except the ordering partition's per-tag done, blocked and link valid
+  bits, which are cleared at the free pick before the tag can be allocated.
 - Clock gates are the kit's ICG behind ``rrd_clock_gate``. The wrapper ORs the local
   reset into the enable, so the gates are open during reset and a gated register still
   resets, and its test pin is on ``scan_en``.
@@ -829,128 +970,192 @@ Floorplan
 Sizing method
 -------------
 
-We size each level from its cells and macros at 56% utilization and about 2:1 width to
-height. A flop takes 0.3645 um² (SDFHx1, after the scan swap), every other cell
-0.07 um², and the cell area grows 15% from the scan netlist to routing (tree, repair,
-hold buffers). A ``fakeregfile_64x64`` is 8.36 x 28.0 um (234 um²) and a
-``fakeregfile_128x64`` 8.36 x 33.6 um (281 um²).
+``flow/floorplan.tcl`` sizes each partition from the cells of its netlist and its macros,
+at 56% utilization and about 2:1 width to height. A flop takes 0.3645 um² (SDFHx1, after
+the scan swap), every other cell 0.07 um², and the cell area grows 15% from the scan
+netlist to routing (tree, repair, hold buffers). Other cells are every instance that is
+not a flop or a macro, so buffers, ties and clock gates count here. A
+``fakeregfile_64x64`` is 8.36 x 28.0 um (234 um²) and a ``fakeregfile_128x64``
+8.36 x 33.6 um (281 um²). The core height is rounded to the 2.16 um row grid and the
+width up to the 0.432 um site grid, where rows, sites and the M4 and M5 tracks repeat,
+and the core has a 1.08 um margin on every side.
 
-.. list-table:: Outline estimates (replaced after the first synthesis)
+.. list-table:: Outlines (make place, commit 37e3d81, ``build/<level>/logs/1_floorplan.log``)
    :header-rows: 1
 
    * - Level
      - Flops, other cells
      - Cells + macros
      - Core at 56%
-     - Outline (w x h)
+     - Core (w x h)
+     - Die (w x h)
    * - Redirector
-     - 2,100, 20,900
-     - 2,560 + 940 um²
-     - 6,250 um²
-     - 112 x 56 um
+     - 2,585, 13,340
+     - 2,157 + 936 um²
+     - 5,525 um²
+     - 106.704 x 51.840 um (2.06:1)
+     - 108.864 x 54.000 um
    * - Ordering
-     - 9,700, 20,300
-     - 5,700 + 1,120 um²
-     - 12,180 um²
-     - 156 x 78 um
+     - 9,495, 44,389
+     - 7,553 + 1,124 um²
+     - 15,495 um²
+     - 175.392 x 88.560 um (1.98:1)
+     - 177.552 x 90.720 um
    * - Top
-     - see below
-     -
-     -
-     - 480 x 150 um
+     - 1,814, 6,959
+     - 1,321 um² and the five partitions
+     - from the partitions
+     - 465.696 x 159.840 um
+     - 467.856 x 162.000 um
 
-The top is sized from its partitions. Four redirectors in a row with three 8 um
-channels and 4 um margins give 4 x 112 + 3 x 8 + 2 x 4 = 480 um. The redirector row,
-an 8 um channel, the ordering partition and two 4 um margins give
-4 + 56 + 8 + 78 + 4 = 150 um. Channels stay within the specification's 10 um and carry
-wires and repeaters only. The front end (about 2,000 flops and 6,000 other cells, or
-1,300 um² after growth) uses a small part of the north strip beside the ordering
-partition. The white space there follows from
-the redirector row setting the width and the ordering partition the height.
+The top is sized from its partitions. Four redirectors in a row with three 8 um channels
+and 4 um margins give 4 x 108.864 + 3 x 8 + 2 x 4 = 467.456 um, rounded up to
+467.856 um. The redirector row, an 8 um channel, the ordering partition and two 4 um
+margins give 4 + 54.000 + 8 + 90.720 + 4 = 160.720 um, rounded up to 162.000 um. The
+partitions are then placed on the grid of their own outlines, so that their pins stay on
+the top's tracks, which moves the channels and margins slightly.
+
+.. list-table:: Top arrangement (same run)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``u_redirector_N``
+     - lower left at x = 3.888 + 117.072 N, y = 4.320 um
+   * - ``u_ordering``
+     - 145.152, 66.960 to 322.704, 157.680 um (centred)
+   * - Channels between redirectors
+     - 8.208 um
+   * - Channel under the ordering partition
+     - 8.640 um
+   * - Margins
+     - 3.888 um west and east, 4.320 um south and north
+
+Channels stay within the specification's 10 um. The three channels between the
+redirectors carry wires and repeaters only, which soft blockages keep free of other
+logic. The channel under the ordering partition stays open, because it is the only way
+between the two halves of the front end. The top's own cells (1,321 um² after growth)
+fill 3.8% of the 34,815 um² outside the partitions. The white space follows from the
+redirector row setting the width and the ordering partition the height.
+
+These outlines follow the RTL as it stands. They will be fixed at the RTL freeze and
+until then change with every synthesis.
+
+Macros and hold room
+--------------------
+
+- Every macro has a 0.54 um halo (two rows).
+- Beside each macro's pin edge a soft blockage keeps room for hold buffers, sized for
+  5 BUFx2 per signal input at 50% fill. The count includes the write mask, which is tied
+  high, so the room is larger than the 78 (redirector) or 80 (ordering) logic-driven
+  inputs need.
+
+.. list-table:: Hold room (same run)
+   :header-rows: 1
+
+   * - Level
+     - Signal inputs per macro
+     - Strip beside the pin edge
+   * - Redirector
+     - 142
+     - 3.726 um
+   * - Ordering
+     - 144
+     - 3.132 um
 
 Redirector
 ----------
 
-- The four SRAMs stand flush with the south edge, in bank-group order west to east. The
-  two corner SRAMs face their pins inward (bank group 0 mirrored at x = 0, bank group 3
-  unmirrored at x = 103.64). The two centre SRAMs stand back to back at x = 47.64
-  (bank group 1, unmirrored) and x = 56.00 (bank group 2, mirrored). Each pair of
-  facing pin edges has a 39.28 um channel of standard cells between them.
-- Every macro has a 0.54 um halo (two rows). Each SRAM has 78 logic-driven inputs
-  (two 6-bit addresses, 64 data bits, two enables), and each needs about five hold
-  buffers at the fast corner. That is about 390 BUFx2 (28 um²), so a 4 um strip beside
-  each pin edge is kept at 50% placement density, which holds 56 um².
+- The four SRAMs stand flush with the south core edge, in bank-group order west to east.
+  The two corner SRAMs face their pins inward (bank group 0 mirrored at x = 1.080, bank
+  group 3 unmirrored at x = 99.424). The two centre SRAMs stand back to back at
+  x = 46.072 (bank group 1, unmirrored) and x = 54.432 (bank group 2, mirrored). Each
+  pair of facing pin edges has a 36.632 um channel of standard cells between them.
 - The north half holds the window and the check under the request pins.
-- Request, refresh due, configuration, credit, done tags and unknown-tag pins are on the
-  north edge. The command lane and completion pins are on the south edge between the
-  SRAMs.
+- ``clk``, ``rst_n``, the scan ports, request, credit, refresh due, configuration, done
+  tag and unknown-tag pins are on the north edge. The command lane and completion pins
+  are on the south edge between the SRAMs.
 
 Ordering
 --------
 
-- The four SRAMs stand flush with the north edge in the same pattern (x = 0 mirrored,
-  69.64, 78.00 mirrored, 147.64), so the record reads feed the release registers beside
-  the release pins.
-- Done tags enter on the south edge, allocations and the free supply on the west and
-  east edges facing the front end, and releases leave on the north edge.
+- The four SRAMs stand flush with the north core edge in the same pattern, at
+  x = 1.080 (pins east), 80.632 (pins west), 88.992 (pins east) and 168.112 (pins
+  west), so the record reads feed the release registers beside the release pins. The
+  facing pin edges are 71.192 and 70.760 um apart.
+- Releases leave on the north edge.
+- Both allocation ports, the done tags, ``clk``, ``rst_n`` and the scan ports are on the
+  south edge, facing the channel that the front end and the done repeaters use.
+- The free tags of SRAMs 0 and 1 leave on the west edge and those of SRAMs 2 and 3 on
+  the east edge.
 
 Top
 ---
 
-- Redirector N is placed at x = 4 + 120 N, y = 4, directly above its command and
-  completion pins. The ordering partition is centred above at x = 162, y = 68.
-- The front end sits in the north strip on both sides of the ordering partition, port 0
-  to the west and port 1 to the east. The register block and the ``csr_clk`` domain sit
-  at the north-west.
-- The request, release and register pins are on the north edge, the scan pins at the
-  north-west, and lane N's command and completion pins on the south edge under
-  redirector N.
+- The request, release and register pins are on the north edge, and lane N's command
+  and completion pins on the south edge under redirector N.
+- The north edge is split in three spans. The west 30% holds the register port
+  (``csr_clk`` and ``csr_rst_n`` included), ``scan_in``, ``scan_out`` and port 0. The
+  east 30% holds port 1. The middle, over the ordering partition, holds ``clk``,
+  ``rst_n``, ``scan_en`` and both release ports.
+- ``scan_en`` sits over the ordering partition (x = 155.7 um in this run) and not at the
+  north-west with the other scan pins, to shorten its way to the five partitions.
+- The pins are placed a second time beside the cells of a first global placement,
+  within the same spans.
+- The front end is held to no region. Every west-east top wire passes the channel under
+  the ordering partition, since M7, the only free layer over a partition, runs
+  north-south.
 - The longest top paths are the cycle 1 path from the port queue to the dispatch
   buffers, and the done tags from the outer redirectors to the ordering partition
-  (about 190 um), which is why the done tags have a repeater register.
+  (about 200 um in this run), which is why the done tags have a repeater register.
+- In this run the top places at -109.1 ps setup slack, and global routing ends with
+  1,029 gcell edges short of tracks (``build/queich_rrd/logs/3_detail_place.log``), so
+  the top's arrangement is not settled.
 
 Partition budgets
 -----------------
 
 Every partition port is registered on its own side, except the ordering partition's
-allocation inputs, which feed the tail lookup. The first split is below. Flat timing
-checks it, and it is derived again with the outlines after the first synthesis.
+allocation inputs, which feed the tail lookup and the link, tail and record writes in
+the same cycle. The budgets are set in ``constraints/<level>.func.sdc``. On a port
+between a partition and a top register, the top's side takes about 170 ps when it
+launches (clock to output 70, one repeater and wire 60, derate 10, skew between the two
+trees 30) and about 220 ps when it captures (wire 60, two gates 50, setup 50, derate 10,
+skew 30).
 
-.. list-table:: Partition port budgets (first estimate)
+.. list-table:: Partition port budgets
    :header-rows: 1
 
    * - Partition
      - Ports
-     - Outside share (external delay)
+     - External delay
      - Reason
    * - Redirector
-     - ``req_*``, ``refresh_due``, ``cfg_*`` in
-     - 50% (588 ps)
-     - driven by top registers within about 100 um
-   * - Redirector
-     - ``req_credit``, ``done_*``, ``unknown_tag`` out
-     - 60% (706 ps)
-     - top receivers and repeaters within about 100 um
+     - ``req_*``, ``refresh_due``, ``cfg_*``, ``rst_n`` in, ``req_credit``, ``done_*``,
+       ``unknown_tag`` out
+     - 250 ps
+     - top registers across the 8 um channel, with room over the 170 or 220 ps
    * - Redirector
      - ``cmd_*`` out, ``cpl_*`` in
-     - 530 ps
-     - the top's 470 ps budget plus 60 ps for the 4 um margin and port buffer
+     - 580 ps
+     - the top's 470 ps port budget, 75 ps for the top's port buffer and wire, 30 ps skew
    * - Ordering
-     - ``done_*`` in
-     - 40% (470 ps)
-     - from the repeater registers in the channel below
-   * - Ordering
-     - ``alloc*`` in
-     - 30% (353 ps)
-     - top registers beside the edge, about 800 ps inside for the tail lookup and link
-   * - Ordering
-     - ``free_*`` out
-     - 60% (706 ps)
-     - front-end buffers beside the edge
+     - ``alloc*``, ``done_*``, ``rst_n`` in, ``free_*`` out
+     - 250 ps
+     - top registers beside the south, west and east edges
    * - Ordering
      - ``rel*`` out
-     - 650 ps
-     - the top's 590 ps budget plus 60 ps for the 4 um margin and port buffer
+     - 700 ps
+     - the top's 590 ps port budget, 75 ps for the top's port buffer and wire, 30 ps skew
+   * - Both
+     - ``scan_in``, ``scan_out``
+     - 470 ps
+     - functional mode, the shift constraints give 4.0 ns
+   * - Both
+     - ``scan_en`` (layout constraints only)
+     - 450 ps
+     - timed against ``clk``, its cycle is shared between the top's distribution from the
+       north edge (200 ps) and the partition's own tree
 
 
 Power grid, IR drop, layers and Vt
