@@ -127,32 +127,36 @@ idle bank with credits and a free tag on hand.
      - Where
      - Work
    * - 0
-     - top, port queue
-     - ``reqN_valid`` and ``reqN_ready`` high, word hashed at the pins and written into
-       the port queue at the end of the cycle
+     - top, port registers
+     - ``reqN_valid`` and ``reqN_ready`` high, word registered beside its port
    * - 1
+     - top, port queue
+     - word hashed and written into the port queue
+   * - 2
      - top, front end
      - tag attach, allocation registered toward ``u_ordering``, write into the lane's
        dispatch buffer
-   * - 2
+   * - 3
      - top to redirector
      - dispatch head drives the redirector's request inputs and spends a credit, written
        into the redirector's input buffer at the end of the cycle
-   * - 3
+   * - 4
      - redirector, check
      - check against refresh, bank queue and window, slot grant, window entry allocated,
        issue register loaded
-   * - 4
+   * - 5
      - redirector, issue
      - command register loaded at the end of the cycle
-   * - 5
+   * - 6
      - command lane
      - ``cmdN_valid`` high with the command
 
-An uncontended request therefore reaches its lane 5 cycles after acceptance, three
+An uncontended request therefore reaches its lane 6 cycles after acceptance, three
 partition cycles after it reaches the redirector's inputs. The specification's bound is
-7, which leaves two cycles for a repeater stage on the dispatch wires if the floorplan
-needs one.
+7. The hash sits behind the port registers because the request inputs carry a 530 ps
+budget, and the hash with the queue's write logic did not fit in the rest of the cycle
+at placement (``runs/2026-12-25_queich_rrd_port_register.rst``). One cycle of the bound
+is left for a repeater stage on the dispatch wires if the floorplan needs one.
 
 .. list-table:: Completion path
    :header-rows: 1
@@ -205,19 +209,20 @@ its crossings, the reset synchronizers and the repeater registers.
 Port queue and ready
 --------------------
 
-- Both ports are hashed at the pins in cycle 0 and written into one shared 4-entry
-  queue in acceptance order, port 0 before port 1 of the same cycle. The queue stands
-  for the port registers and their skid entries together.
+- Each port has a register that takes an accepted word in cycle 0. In cycle 1 both
+  registered words are hashed and written into one shared 6-entry queue in acceptance
+  order, port 0 before port 1 of the same cycle.
 - ``req0_ready`` and ``req1_ready`` are one flop ANDed with the synchronized ``rst_n``,
   so they are always equal and both ports stall together. Ready falls within 3 ``clk``
   cycles of ``rst_n``. Otherwise ready is high in cycle t+1 only if, in cycle t, the
-  configuration was loaded, no hash commit was pending, and the queue held at most 2
-  entries at the end of the cycle, which leaves room for a pair.
+  configuration was loaded, no hash commit was pending, and the queue's entries at the
+  end of the cycle plus the words accepted in that cycle were at most 4, which leaves
+  room in the queue for a pair accepted in t+1.
 
 Tag attach and allocation
 -------------------------
 
-- In cycle 1 the two oldest queue entries are taken. The younger goes only with the
+- In cycle 2 the two oldest queue entries are taken. The younger goes only with the
   older, and an entry waits when it has no usable free tag or its lane's dispatch buffer
   has no room. This keeps tags, allocations and lanes in acceptance order, so a full lane
   can never reorder two requests of one ID.
@@ -233,7 +238,7 @@ Tag attach and allocation
   after the SRAM taken last, so the SRAMs are used evenly.
 - The allocation (``allocN_valid``, tag, ID, write flag, ``wbuf``) is registered toward
   ``u_ordering``. ``alloc0`` is the older of two. An allocation reaches the ordering
-  partition in cycle 2, before its request reaches the check in cycle 3, so no done tag
+  partition in cycle 3, before its request reaches the check in cycle 4, so no done tag
   can arrive for a tag that is not yet allocated.
 
 Dispatch and credits
@@ -265,8 +270,8 @@ Outstanding tags and hash commit
 - A write of 1 to ``HASH_COMMIT`` sets commit pending when the ``clk`` side takes it in
   cycle L, and ready is low from cycle L+2.
 - The new masks apply in the cycle after the front end has seen commit pending, ready
-  low, the port queue, the dispatch buffers and the allocation registers empty, and no
-  outstanding tag. Ready rises 2 cycles after the masks apply. Requests accepted before
+  low, the port registers, the port queue, the dispatch buffers and the allocation
+  registers empty, and no outstanding tag. Ready rises 2 cycles after the masks apply. Requests accepted before
   ready fell use the old hash, those accepted after use the new one.
 - A mask write that the ``clk`` side takes while the commit is pending joins it.
   ``csr_rst_n`` cancels a pending commit.
@@ -360,7 +365,7 @@ Input buffer and credits
 ------------------------
 
 The input buffer has 4 entries, and its head is the check stage's request. A request at
-the partition's inputs in cycle 2 is checked in cycle 3 at the earliest. An entry leaves
+the partition's inputs in cycle 3 is checked in cycle 4 at the earliest. An entry leaves
 when it is granted or deferred, and ``req_credit`` pulses in the next cycle. A head that
 stalls (window full, queue full, slot lost) stays and is checked again in the next cycle,
 and nothing younger overtakes it.
@@ -1105,7 +1110,7 @@ Top
 - The front end is held to no region. Every west-east top wire passes the channel under
   the ordering partition, since M7, the only free layer over a partition, runs
   north-south.
-- The longest top paths are the cycle 1 path from the port queue to the dispatch
+- The longest top paths are the cycle 2 path from the port queue to the dispatch
   buffers, and the done tags from the outer redirectors to the ordering partition
   (about 200 um in this run), which is why the done tags have a repeater register.
 - In this run the top places at -109.1 ps setup slack, and global routing ends with

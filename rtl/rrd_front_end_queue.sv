@@ -1,4 +1,4 @@
-// Port registers and skid entries of both request ports, kept as one queue in acceptance order.
+// Port registers of both request ports and the queue that keeps their requests in acceptance order.
 module rrd_front_end_queue
   import rrd_pkg::*;
 #(
@@ -29,7 +29,8 @@ module rrd_front_end_queue
   output logic                           ready_register
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
+  localparam int PORT_BITS = 27 + ID_BITS + WBUF_BITS + 1;   // address 31:5, write, wbuf, ID
 
   function automatic logic [KEY_BITS-1:0] key_of(logic [ENTRY_BITS-1:0] value);
     return {value[ENTRY_BITS-1 -: ID_BITS], value[PC_BITS-1:0]};
@@ -45,29 +46,54 @@ module rrd_front_end_queue
   logic                              next_room;
   logic                              accept0;
   logic                              accept1;
+  logic                              arrive0;        // port registers full
+  logic                              arrive1;
+  logic [1:0][PORT_BITS-1:0]         port_word;
   logic                              arrive_any;
   logic                              arrive_two;
   logic [ENTRY_BITS-1:0]             word0;
   logic [ENTRY_BITS-1:0]             word1;
   logic [ENTRY_BITS-1:0]             first;
   logic [2:0][1:0][KEY_BITS-1:0]     next_key;       // head keys per take count
-  logic [1:0][63:0]                  data;
+  logic [1:0][PORT_BITS-1:0]         data;
   logic [1:0][ENTRY_BITS-1:0]        word;
 
   // ACCEPT
-  // Address bits 4:0 and 45:32 are not kept. They select a byte inside the access
-  // and the tile upstream.
   assign req_ready = ready_register & port_enable;
   assign accept0 = req0_valid & req_ready;
   assign accept1 = req1_valid & req_ready;
-  assign arrive_any = accept0 | accept1;
-  assign arrive_two = accept0 & accept1;
+
+  // PORT REGISTERS
+  // Address bits 4:0 and 45:32 are not kept. They select a byte inside the access
+  // and the tile upstream.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive0 <= 1'b0;
+      arrive1 <= 1'b0;
+    end else begin
+      arrive0 <= accept0;
+      arrive1 <= accept1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept0) begin
+      port_word[0] <= {req0_data[63:46], req0_data[31:5]};
+    end
+    if (accept1) begin
+      port_word[1] <= {req1_data[63:46], req1_data[31:5]};
+    end
+  end
+
+  assign arrive_any = arrive0 | arrive1;
+  assign arrive_two = arrive0 & arrive1;
 
   // HASH
-  // Both ports are hashed before their registers. The masks change only while
-  // the queue is empty and ready is low, so an entry never mixes two hashes.
-  assign data[0] = req0_data;
-  assign data[1] = req1_data;
+  // Both ports are hashed behind their registers. The masks change only while the
+  // port registers and the queue are empty and ready is low, so an entry never
+  // mixes two hashes.
+  assign data[0] = port_word[0];
+  assign data[1] = port_word[1];
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic [COLUMN_BITS-1:0] column;
@@ -76,7 +102,7 @@ module rrd_front_end_queue
     logic [ROW_BITS-1:0]    row;
 
     rrd_front_end_hash u_hash (
-      .address (data[port][31:5]),
+      .address (data[port][26:0]),
       .mask    (mask),
       .column  (column),
       .bank    (bank),
@@ -84,12 +110,12 @@ module rrd_front_end_queue
       .row     (row)
     );
 
-    assign word[port] = {data[port][63:56], data[port][55:47], data[port][46], row, bank, column, pc};
+    assign word[port] = {data[port][PORT_BITS-1:27], row, bank, column, pc};
   end
 
   assign word0 = word[0];
   assign word1 = word[1];
-  assign first = req0_valid ? word0 : word1;
+  assign first = arrive0 ? word0 : word1;
 
   // ENTRIES
   // Ready promises room for a pair, so the two entries from the write position on
@@ -154,13 +180,13 @@ module rrd_front_end_queue
       head_key <= next_key[0];
     end
   end
-  assign empty = count == 3'd0;
+  assign empty = (count == 3'd0) & ~arrive0 & ~arrive1;
 
   // POSITIONS
   always_comb begin
     for (int take = 0; take < 3; take++) begin
-      count_after[take] = count + 3'(accept0) + 3'(accept1) - 3'(take);
-      room_after[take] = count_after[take] <= 3'd2;
+      count_after[take] = count + 3'(arrive0) + 3'(arrive1) - 3'(take);
+      room_after[take] = (4'(count_after[take]) + 4'(accept0) + 4'(accept1)) <= 4'(DEPTH - 2);
     end
   end
 
@@ -194,7 +220,7 @@ module rrd_front_end_queue
     if (rst_n) begin
       assert (!(take_two && count < 3'd2));
       assert (!(take_one && count == 3'd0));
-      assert (!(arrive_any && count > 3'd2));
+      assert (!(arrive_any && count > 3'(DEPTH - 2)));
       assert (!head_valid[0] || head_key[0] == key_of(head[0]));
       assert (!head_valid[1] || head_key[1] == key_of(head[1]));
     end
