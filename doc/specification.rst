@@ -1113,9 +1113,10 @@ Top
 - The longest top paths are the cycle 2 path from the port queue to the dispatch
   buffers, and the done tags from the outer redirectors to the ordering partition
   (about 200 um in this run), which is why the done tags have a repeater register.
-- In this run the top places at -109.1 ps setup slack, and global routing ends with
-  1,029 gcell edges short of tracks (``build/queich_rrd/logs/3_detail_place.log``), so
-  the top's arrangement is not settled.
+- With the port registers ahead of the hash, the top places at +71.6 ps setup slack
+  (slow corner, ideal clocks), and global routing leaves 59 gcell edges one track short
+  (``make place``, commit 01550d9). The run before it, with the hash at the pins, placed
+  at -109.1 ps with 1,029 edges short, which is why the port registers were added.
 
 Partition budgets
 -----------------

@@ -13,3 +13,7 @@
 | 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, pins again, strip blocked | -225.6 | -5,088.5 | +21.6 | 1,058 | not run | 13,421 | 41,614 |
 | 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, pins again | -59.7 | -333.9 | +21.6 | 0 | not run | 13,411 | 41,630 |
 | 2026-12-25 | queich_rrd_front_end | queich_rrd | placement, scan_en in the middle (scratch copy) | -72.8 | -349.0 | +21.6 | 131 | not run | 13,159 | 41,600 |
+| 2026-12-25 | queich_rrd_port_register | queich_rrd | placement, flow scan_en split (commit 37e3d81) | -109.1 | -981.3 | | 1,029 edges | not run | | 41,148 |
+| 2026-12-25 | queich_rrd_port_register | queich_rrd | placement, port registers ahead of the hash (commit 01550d9) | +71.6 | 0 | -6.4 | 59 edges | not run | 9,172 synthesized | 41,794 |
+| 2026-12-25 | queich_rrd_port_register | rrd_redirector | placement (commit 01550d9) | +75.6 | 0 | -4.9 | 1 edge | not run | 15,915 synthesized | 3,377 |
+| 2026-12-25 | queich_rrd_port_register | rrd_ordering | placement (commit 01550d9) | +23.6 | 0 | -11.0 | 3 edges | not run | 53,746 synthesized | 9,788 |
