@@ -81,8 +81,9 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
      - The ordering partition did not fit its first outline. Its flops alone needed
        almost all of the cell area planned.
      - serious
-     - Sizing from flops, other cells and 15% growth. Outlines of about 156 x 78 um
-       (ordering) and 480 x 150 um (top), derived again after the first synthesis.
+     - Sizing from flops, other cells and 15% growth, derived again from the first
+       synthesis: ordering 177.6 x 90.7 um, top 467.9 x 162.0 um (``make place``,
+       commit 37e3d81).
      - first synthesis area report (``runs/2026-12-25_first_synthesis.rst``), floorplan check (``make check-floorplan``)
    * - R10
      - The tail clear lands a cycle after the release, so an allocation in between
