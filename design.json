@@ -69,6 +69,7 @@
       "+test=order",
       "+test=hazard",
       "+test=refresh",
+      "+test=refresh_pick",
       "+test=drain",
       "+test=limits",
       "+test=reset",

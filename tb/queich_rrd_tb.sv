@@ -130,6 +130,7 @@ module queich_rrd_tb;
   logic        stall [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic        hold_enable [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic [15:0] hold_row [4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+  logic [15:0] hold_banks [4] = '{16'h0, 16'h0, 16'h0, 16'h0};
   logic [15:0] closed [4];
   int          refresh_count [4];
   longint      last_refresh_cycle [4];
@@ -198,7 +199,7 @@ module queich_rrd_tb;
     .cpl_valid(cpl_valid[0]), .cpl_tag(cpl_tag[8:0]), .cpl_refresh(cpl_refresh[0]),
     .delay_min(delay_min[0]), .delay_max(delay_max[0]),
     .refresh_delay_min(refresh_delay_min[0]), .refresh_delay_max(refresh_delay_max[0]),
-    .duration(config_duration), .stall(stall[0]), .hold_enable(hold_enable[0]), .hold_row(hold_row[0]),
+    .duration(config_duration), .stall(stall[0]), .hold_enable(hold_enable[0]), .hold_row(hold_row[0]), .hold_banks(hold_banks[0]),
     .closed(closed[0]), .refresh_count(refresh_count[0]), .last_refresh_cycle(last_refresh_cycle[0]),
     .last_refresh_bank(last_refresh_bank[0]), .last_pulse_cycle(last_pulse_cycle[0]),
     .depth(scheduler_depth[0]), .max_depth(scheduler_peak[0]), .errors(scheduler_errors[0])
@@ -211,7 +212,7 @@ module queich_rrd_tb;
     .cpl_valid(cpl_valid[1]), .cpl_tag(cpl_tag[17:9]), .cpl_refresh(cpl_refresh[1]),
     .delay_min(delay_min[1]), .delay_max(delay_max[1]),
     .refresh_delay_min(refresh_delay_min[1]), .refresh_delay_max(refresh_delay_max[1]),
-    .duration(config_duration), .stall(stall[1]), .hold_enable(hold_enable[1]), .hold_row(hold_row[1]),
+    .duration(config_duration), .stall(stall[1]), .hold_enable(hold_enable[1]), .hold_row(hold_row[1]), .hold_banks(hold_banks[1]),
     .closed(closed[1]), .refresh_count(refresh_count[1]), .last_refresh_cycle(last_refresh_cycle[1]),
     .last_refresh_bank(last_refresh_bank[1]), .last_pulse_cycle(last_pulse_cycle[1]),
     .depth(scheduler_depth[1]), .max_depth(scheduler_peak[1]), .errors(scheduler_errors[1])
@@ -224,7 +225,7 @@ module queich_rrd_tb;
     .cpl_valid(cpl_valid[2]), .cpl_tag(cpl_tag[26:18]), .cpl_refresh(cpl_refresh[2]),
     .delay_min(delay_min[2]), .delay_max(delay_max[2]),
     .refresh_delay_min(refresh_delay_min[2]), .refresh_delay_max(refresh_delay_max[2]),
-    .duration(config_duration), .stall(stall[2]), .hold_enable(hold_enable[2]), .hold_row(hold_row[2]),
+    .duration(config_duration), .stall(stall[2]), .hold_enable(hold_enable[2]), .hold_row(hold_row[2]), .hold_banks(hold_banks[2]),
     .closed(closed[2]), .refresh_count(refresh_count[2]), .last_refresh_cycle(last_refresh_cycle[2]),
     .last_refresh_bank(last_refresh_bank[2]), .last_pulse_cycle(last_pulse_cycle[2]),
     .depth(scheduler_depth[2]), .max_depth(scheduler_peak[2]), .errors(scheduler_errors[2])
@@ -237,7 +238,7 @@ module queich_rrd_tb;
     .cpl_valid(cpl_valid[3]), .cpl_tag(cpl_tag[35:27]), .cpl_refresh(cpl_refresh[3]),
     .delay_min(delay_min[3]), .delay_max(delay_max[3]),
     .refresh_delay_min(refresh_delay_min[3]), .refresh_delay_max(refresh_delay_max[3]),
-    .duration(config_duration), .stall(stall[3]), .hold_enable(hold_enable[3]), .hold_row(hold_row[3]),
+    .duration(config_duration), .stall(stall[3]), .hold_enable(hold_enable[3]), .hold_row(hold_row[3]), .hold_banks(hold_banks[3]),
     .closed(closed[3]), .refresh_count(refresh_count[3]), .last_refresh_cycle(last_refresh_cycle[3]),
     .last_refresh_bank(last_refresh_bank[3]), .last_pulse_cycle(last_pulse_cycle[3]),
     .depth(scheduler_depth[3]), .max_depth(scheduler_peak[3]), .errors(scheduler_errors[3])
@@ -562,6 +563,7 @@ module queich_rrd_tb;
       "order":          test_order();
       "hazard":         test_hazard();
       "refresh":        test_refresh();
+      "refresh_pick":   test_refresh_pick();
       "drain":          test_drain();
       "limits":         test_limits();
       "reset":          test_reset();

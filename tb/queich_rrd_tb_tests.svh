@@ -1,10 +1,33 @@
   // LANE HELPERS
   longint bank_command_cycle [64];
+  int     bank_command_count [64];
 
   always @(posedge clk)
     for (int lane = 0; lane < 4; lane++)
-      if (rst_n === 1'b1 && cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b0)
+      if (rst_n === 1'b1 && cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b0) begin
         bank_command_cycle[{lane[1:0], cmd_bank[4*lane +: 4]}] = cycle;
+        bank_command_count[{lane[1:0], cmd_bank[4*lane +: 4]}]++;
+      end
+
+  // IDLE REFRESH ORDER
+  // With no traffic every bank is an idle candidate, so the rotating pick steps
+  // through the banks and each round of 16 takes every bank once.
+  logic refresh_order_on = 1'b0;
+  int   refresh_previous [4] = '{15, 15, 15, 15};
+  int   refresh_history [4][$];             // REFpb banks since rst_n
+
+  always @(posedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      if (rst_n !== 1'b1) begin
+        refresh_previous[lane] = 15;
+        refresh_history[lane].delete();
+      end else if (cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b1) begin
+        refresh_history[lane].push_back(int'(cmd_bank[4*lane +: 4]));
+        if (refresh_order_on && int'(cmd_bank[4*lane +: 4]) != (refresh_previous[lane] + 1) % 16)
+          fail($sformatf("lane %0d: idle REFpb to bank %0d after bank %0d, expected bank %0d", lane,
+                         cmd_bank[4*lane +: 4], refresh_previous[lane], (refresh_previous[lane] + 1) % 16));
+        refresh_previous[lane] = int'(cmd_bank[4*lane +: 4]);
+      end
 
   function automatic longint reopen_of(input int lane, input logic [3:0] bank);
     case (lane)
@@ -215,7 +238,8 @@
       lane = repeat_index % 4;
       wait_refresh(lane, refreshed);
       row = int'($urandom_range(65535));
-      column = int'($urandom_range(31));
+      // Odd columns first, so the compare sees column bit 0 set
+      column = repeat_index < 4 ? 2 * int'($urandom_range(15)) + 1 : int'($urandom_range(31));
       send(0, make_request(lane, refreshed, row, column, 1'b0, 11));
       send(1, make_request(lane, refreshed, row, column, 1'b1, 12));
       wait_cycles(1);
@@ -261,7 +285,9 @@
     // Idle tile: one REFpb per lane each interval
     phase("Idle tile: one REFpb per lane each interval");
     for (int lane = 0; lane < 4; lane++) start_count[lane] = refresh_count[lane];
+    refresh_order_on = 1'b1;
     wait_cycles(1000);
+    refresh_order_on = 1'b0;
     for (int lane = 0; lane < 4; lane++)
       if (refresh_count[lane] - start_count[lane] < 1000 / 40 - 2)
         fail($sformatf("lane %0d: %0d REFpb in 1000 idle cycles at interval 40", lane, refresh_count[lane] - start_count[lane]));
@@ -303,12 +329,119 @@
     set_delays(8, 40);
   endtask
 
+  // FORCED REFRESH ORDER
+  // Every bank of lane 0 holds a write whose completion is held, with a read of the
+  // same address deferred behind it and a queue of the scenario's length. No bank is
+  // idle, so every REFpb of the round waits for the postponement limit and must go to
+  // the candidate with the smallest queue, the lower bank on a tie.
+  task automatic test_refresh_pick();
+    int queue_length [16];
+    logic [15:0] candidates;
+    logic [15:0] row;
+    int refreshed;
+    int expected;
+    int waited;
+    int sent;
+    int idle_order [15] = '{0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 15, 2};
+    refresh_check_on = 1'b0;
+    commit_masks(random_masks());
+    set_delays(2, 8);
+    set_refresh_delays(2, 6);
+    // Idle picks step past a busy bank and come back to a bank that was busy
+    // when its turn passed, once the rotation wraps.
+    phase("Idle REFpbs on lane 0 around busy banks 2 and 14");
+    register_write(REG_REFRESH_INTERVAL, 32'd40);
+    register_write(REG_REFRESH_DURATION, 32'd8);
+    register_write(REG_POSTPONE_LIMIT, 32'd15);
+    hold_banks[0] = 16'h4004;
+    pulse_reset(1'b1, 1'b0);
+    row = 16'($urandom);
+    send(0, make_request(0, 2, row, 0, 1'b1, 220));
+    send(1, make_request(0, 14, row, 0, 1'b1, 221));
+    wait_ready();
+    foreach (idle_order[step]) begin
+      waited = 0;
+      while (refresh_history[0].size() <= step && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (refresh_history[0].size() <= step) begin
+        fail($sformatf("no idle REFpb %0d on lane 0 within 4000 cycles", step));
+        break;
+      end
+      if (refresh_history[0][step] != idle_order[step])
+        fail($sformatf("idle REFpb %0d on lane 0 to bank %0d, expected bank %0d", step, refresh_history[0][step],
+                       idle_order[step]));
+      if (step == 3) hold_banks[0][2] = 1'b0;
+    end
+    hold_banks[0] = 16'h0;
+    wait_drained();
+
+    for (int scenario = 0; scenario < 4; scenario++) begin
+      phase($sformatf("Forced REFpbs on lane 0, queue lengths of scenario %0d", scenario));
+      for (int b = 0; b < 16; b++)
+        case (scenario)
+          0: queue_length[b] = (5 * b + 3) % 16;
+          1: queue_length[b] = 15 - b;
+          2: queue_length[b] = b;
+          default: queue_length[b] = (b * 11 + 6) % 7;
+        endcase
+
+      // The first due comes after every held write is in the window, and the
+      // second, which reaches the limit, after every queue is written.
+      register_write(REG_REFRESH_INTERVAL, 32'd128);
+      register_write(REG_REFRESH_DURATION, 32'd8);
+      register_write(REG_POSTPONE_LIMIT, 32'd2);
+      hold_banks[0] = 16'hFFFF;
+      pulse_reset(1'b1, 1'b0);
+      row = 16'($urandom);
+      sent = 0;
+      for (int b = 0; b < 16; b++)
+        send(sent++ % 2, make_request(0, b, row, 0, 1'b1, 200 + b));
+      for (int b = 0; b < 16; b++)
+        for (int k = 0; k < queue_length[b]; k++)
+          send(sent++ % 2, make_request(0, b, row, k, 1'b0, 200 + b));
+      wait_ready();
+
+      candidates = 16'hFFFF;
+      for (int step = 0; step < 16; step++) begin
+        expected = -1;
+        for (int b = 0; b < 16; b++)
+          if (candidates[b] && (expected < 0 || queue_length[b] < queue_length[expected])) expected = b;
+        waited = 0;
+        while (refresh_history[0].size() <= step && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (refresh_history[0].size() <= step) begin
+          fail($sformatf("scenario %0d: no forced REFpb %0d on lane 0 within 4000 cycles", scenario, step));
+          break;
+        end
+        refreshed = refresh_history[0][step];
+        if (refreshed != expected)
+          fail($sformatf("scenario %0d step %0d: forced REFpb to bank %0d (queue %0d), expected bank %0d (queue %0d)",
+                         scenario, step, refreshed, queue_length[refreshed], expected, queue_length[expected]));
+        candidates[refreshed] = 1'b0;
+        hold_banks[0][refreshed] = 1'b0;
+        // Shorter interval once the queues stand, so the limit is reached again sooner
+        if (step == 0) register_write(REG_REFRESH_INTERVAL, 32'd24);
+      end
+      hold_banks[0] = 16'h0;
+      wait_drained();
+    end
+    load_refresh_config(207, 136, 8);
+  endtask
+
   // DRAIN BURSTS AND STARVATION
   task automatic test_drain();
     logic [3:0] refreshed;
     longint reopen;
     longint issued;
     int     waited;
+    int     first_row;
+    int     start_count;
+    int     idle_slots;
+    logic [15:0] blocked;
     commit_masks(random_masks());
     load_refresh_config(80, 40, 6);
 
@@ -368,12 +501,89 @@
     stop_traffic();
     wait_drained();
     set_refresh_delays(4, 24);
+
+    // Three banks of lane 0 in turn, each with a full queue deferred behind its
+    // refresh, drain back to back although nothing completes for hundreds of
+    // cycles. Together their drains take every window entry.
+    phase("Three full bank queues on lane 0 drain back to back with slow completions");
+    load_refresh_config(40, 16, 8);
+    delay_min[0] = 500;
+    delay_max[0] = 520;
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_refresh(0, refreshed);
+      first_row = int'($urandom_range(65535));
+      for (int i = 0; i < 16; i++)
+        send(i % 2, make_request(0, refreshed, (first_row + 3 * i) % 65536, int'($urandom_range(31)), i % 2 == 0, 120 + i));
+      start_count = bank_command_count[{2'd0, refreshed}];
+      do @(posedge clk); while (reopen_of(0, refreshed) < 0);
+      reopen = reopen_of(0, refreshed);
+      while (cycle < reopen + 32) @(posedge clk);
+      if (bank_command_count[{2'd0, refreshed}] - start_count != 16)
+        fail($sformatf("lane 0 bank %0d drained %0d of 16 deferred requests in the 32 cycles after it reopened",
+                       refreshed, bank_command_count[{2'd0, refreshed}] - start_count));
+    end
+    set_delays(8, 40);
+    wait_drained();
+
+    // A stream to the open banks of lane 0 takes every slot while the other banks
+    // hold deferred requests behind writes whose completions are held. A forced
+    // REFpb to a held bank waits for its write, so the refresh debt is not judged here.
+    refresh_check_on = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      phase($sformatf("Stream on lane 0 past eight blocked banks, pass %0d", pass));
+      blocked = pass == 0 ? 16'h00FF : 16'hFF00;
+      // No REFpb falls in the pass, because one to a held bank would keep it closed
+      load_refresh_config(4000, 16, 8);
+      hold_banks[0] = blocked;
+      set_delays(2, 8);
+      first_row = int'($urandom_range(65535));
+      // The second pass puts sixteen held reads of the open banks first, so the
+      // blocking writes sit higher in the window
+      hold_row[0] = 16'(first_row + 2);
+      hold_enable[0] = pass == 1;
+      if (pass == 1)
+        for (int i = 0; i < 16; i++) send(i % 2, make_request(0, i % 8, first_row + 2, i, 1'b0, 72));
+      for (int bank = 0; bank < 16; bank++)
+        if (blocked[bank]) send(bank % 2, make_request(0, bank, first_row, 0, 1'b1, 70));
+      wait_cycles(20);
+      for (int bank = 0; bank < 16; bank++)
+        if (blocked[bank]) begin
+          send(0, make_request(0, bank, first_row, 0, 1'b0, 71));
+          send(1, make_request(0, bank, first_row + 1, 1, 1'b0, 71));
+        end
+      wait_cycles(20);
+      default_profile();
+      lane_enable = 4'b0001;
+      bank_enable = ~blocked;
+      row_exclude = 16'(first_row + 2);
+      row_exclude_on = 1'b1;
+      traffic_on = 1'b1;
+      wait_cycles(100);
+      idle_slots = 0;
+      repeat (300) begin
+        @(posedge clk);
+        if (cmd_valid[0] !== 1'b1) idle_slots++;
+      end
+      stop_traffic();
+      $display("BENCH lane 0 stream past blocked banks %04h: %0d of 300 slots empty", blocked, idle_slots);
+      if (idle_slots > 12)
+        fail($sformatf("lane 0 left %0d of 300 slots empty with a stream waiting and banks %04h blocked",
+                       idle_slots, blocked));
+      hold_banks[0] = 16'h0;
+      hold_enable[0] = 1'b0;
+      row_exclude_on = 1'b0;
+      set_delays(8, 40);
+      wait_drained();
+    end
+    load_refresh_config(207, 136, 8);
+    refresh_check_on = 1'b1;
   endtask
 
   // FULL WINDOW, FULL BANK QUEUE, NO FREE TAG, UNKNOWN TAG
   task automatic test_limits();
     int backpressure_before;
     int peak;
+    int column;
     logic [3:0] refreshed;
     logic [15:0] held_row;
     refresh_check_on = 1'b0;
@@ -408,6 +618,26 @@
     refresh_delay_min[1] = 4;
     refresh_delay_max[1] = 24;
     wait_drained();
+
+    // Full bank queue on each bank of lane 0 in turn. A read blocked behind a held
+    // write heads the queue, then a write and a read of one address that rewinds on
+    // it, and more requests of the bank wait at the check while the queue drains.
+    phase("Full bank queues on lane 0 with a rewind near the head and requests of the bank waiting");
+    for (int bank = 0; bank < 16; bank++) begin
+      held_row = 16'($urandom);
+      column = int'($urandom_range(31));
+      hold_banks[0] = 16'h1 << bank;
+      send(0, make_request(0, bank, held_row, column, 1'b1, 60));
+      wait_cycles(12);
+      send(0, make_request(0, bank, held_row, column, 1'b0, 61));
+      send(1, make_request(0, bank, held_row + 16'd1, column, 1'b1, 62));
+      send(0, make_request(0, bank, held_row + 16'd1, column, 1'b0, 63));
+      for (int i = 0; i < 17; i++)
+        send(1 - i % 2, make_request(0, bank, held_row + 16'(7 * i + 2), int'($urandom_range(31)), i % 3 == 0, 64 + i % 4));
+      wait_cycles(40);
+      hold_banks[0] = 16'h0;
+      wait_drained();
+    end
 
     // No free tag: the oldest request of ID 3 is held, so no later tag of ID 3 can release
     phase("No free tag: the oldest request of ID 3 is held, so no later tag of ID 3 can release");

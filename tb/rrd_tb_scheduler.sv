@@ -23,6 +23,7 @@ module rrd_tb_scheduler
   input  logic        stall,              // hold every completion
   input  logic        hold_enable,        // hold completions of one row
   input  logic [15:0] hold_row,
+  input  logic [15:0] hold_banks,         // hold completions to these banks
   output logic [15:0] closed,
   output int          refresh_count,
   output longint      last_refresh_cycle,
@@ -207,7 +208,7 @@ module rrd_tb_scheduler
       best = NEVER;
       for (int i = 0; i < SLOTS; i++)
         if (entry_valid[i] && !entry_retiring[i] && !entry_refresh[i] && entry_due[i] <= cycle && entry_due[i] < best
-            && !stall && !(hold_enable && entry_row[i] == hold_row)) begin
+            && !stall && !(hold_enable && entry_row[i] == hold_row) && !hold_banks[entry_bank[i]]) begin
           pick = i;
           best = entry_due[i];
         end
