@@ -78,7 +78,7 @@ early-queich_rrd: build/queich_rrd/synth.v
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-$(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level).toml --only lock,design,bench))
+$(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level).toml --only lock,design,bench,mutants))
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
