@@ -70,7 +70,7 @@ var
   completed: array [Tag] of boolean;
   older: array [Tag] of array [Tag] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 function conflict(a: Tag; b: Tag): boolean;
 begin
   return request[a].bank = request[b].bank & (request[a].write | request[b].write);

@@ -55,7 +55,7 @@ var
   ghost_id: array [Tag] of Id;
   older: array [Tag] of array [Tag] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 function sram_of(t: Tag): Sram;
 begin
   return t % SRAMS;

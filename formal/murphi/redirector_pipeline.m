@@ -76,7 +76,7 @@ var
   ghost_request: array [Tag] of Request;
   older: array [Tag] of array [Tag] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 function conflict(a: Request; b: Request): boolean;
 begin
   return a.bank = b.bank & (a.write | b.write);
