@@ -194,10 +194,20 @@ module rrd_front_end
   end
 
   // CHECKS
+  // rst_n can be high for some cycles before the first reset, while every register is
+  // still unknown, so the checks wait until a reset has been seen.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (outstanding <= 10'(TAGS));
     end
   end
+`endif
 
 endmodule

@@ -97,12 +97,22 @@ module rrd_front_end_lane
   end
 
   // CHECKS
+  // rst_n can be high for some cycles before the first reset, while every register is
+  // still unknown, so the checks wait until a reset has been seen.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(stay_tail && push_any));
       assert (!(stay_valid && push_older && push_younger));
       assert (credits <= 3'(CREDITS));
     end
   end
+`endif
 
 endmodule

@@ -216,8 +216,17 @@ module rrd_front_end_queue
   end
 
   // CHECKS
+  // rst_n can be high for some cycles before the first reset, while every register is
+  // still unknown, so the checks wait until a reset has been seen.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(take_two && count < 3'd2));
       assert (!(take_one && count == 3'd0));
       assert (!(arrive_any && count > 3'(DEPTH - 2)));
@@ -225,5 +234,6 @@ module rrd_front_end_queue
       assert (!head_valid[1] || head_key[1] == key_of(head[1]));
     end
   end
+`endif
 
 endmodule

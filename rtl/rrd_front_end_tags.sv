@@ -155,11 +155,22 @@ module rrd_front_end_tags
       end
     end
 
+    // Buffer check
+    // rst_n can be high for some cycles before the first reset, while every register is
+    // still unknown, so the check waits until a reset has been seen.
+`ifndef SYNTHESIS
+    bit reset_seen;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n == 1'b0) reset_seen <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(free_valid[k] && shifted_valid[DEPTH-1]));
       end
     end
+`endif
   end
 
 endmodule

@@ -577,13 +577,22 @@ module rrd_ordering
   end
 
   // CHECKS
+  // rst_n can be high for some cycles before the first reset, while every register is
+  // still unknown, so the checks wait until a reset has been seen.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
   property distinct_slots;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       release_a && slot1_valid |-> chain_a[8:7] != slot1_tag[8:7];
   endproperty
 
   property alloc_offered;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       alloc0_valid |-> in_use[alloc0_tag] && !done[alloc0_tag];
   endproperty
 
@@ -591,46 +600,49 @@ module rrd_ordering
   assert property (alloc_offered);
 
   property alloc_offered_second;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       alloc1_valid |-> in_use[alloc1_tag] && !done[alloc1_tag];
   endproperty
 
   assert property (alloc_offered_second);
 
   property alloc_sram_apart;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       alloc0_valid && alloc1_valid |-> alloc0_tag[8:7] != alloc1_tag[8:7];
   endproperty
 
   assert property (alloc_sram_apart);
 
   property chain_allocated;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       chain_valid |-> in_use[chain_a] && blocked[chain_a];
   endproperty
 
   assert property (chain_allocated);
 
+  // Only a valid b is checked, because an invalid b may come from a link or head word that was
+  // never written.
   property chain_b_decode;
-    @(posedge clk) disable iff (!rst_n)
-      b_select == TAGS'(1) << chain_b;
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+      chain_b_valid |-> b_select == TAGS'(1) << chain_b;
   endproperty
 
   assert property (chain_b_decode);
 
   // The link and tail writes select their data by the second port's enable alone.
   property link_ports_apart;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (link_first & link_second) == '0;
   endproperty
 
   assert property (link_ports_apart);
 
   property tail_ports_apart;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (tail_first & tail_second) == '0;
   endproperty
 
   assert property (tail_ports_apart);
+`endif
 
 endmodule

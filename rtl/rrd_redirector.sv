@@ -377,9 +377,19 @@ module rrd_redirector
   end
 
   // ASSERTIONS
-  no_buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // rst_n can be high for some cycles before the first reset, while every register is
+  // still unknown, so the checks wait until a reset has been seen.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) reset_seen <= 1'b1;
+  end
+
+  no_buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     req_valid |-> !(&buffer_valid) || buffer_pop);
-  one_grant_per_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant_per_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((grant_refresh & grant_check) | (grant_refresh & grant_drain) | (grant_check & grant_drain)));
+`endif
 
 endmodule
