@@ -75,7 +75,8 @@
       "+test=reset",
       "+test=reset_transfer",
       "+test=model_case",
-      "+test=order +seed=2"
+      "+test=order +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

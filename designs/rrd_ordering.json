@@ -70,7 +70,8 @@
       "+test=reset",
       "+test=reset_transfer",
       "+test=model_case",
-      "+test=order +seed=2"
+      "+test=order +seed=2",
+      "+test=sweep"
     ],
     "instance": "dut.u_ordering"
   },

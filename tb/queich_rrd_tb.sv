@@ -569,6 +569,11 @@ module queich_rrd_tb;
       "reset":          test_reset();
       "reset_transfer": test_reset_transfer();
       "model_case":     test_model_case();
+      "sweep": begin
+        test_release_sweep();
+        test_window_sweep();
+        check_drain_order();
+      end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

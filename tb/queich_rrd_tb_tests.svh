@@ -343,6 +343,8 @@
     int waited;
     int sent;
     int idle_order [15] = '{0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 15, 2};
+    int scenario;
+    int lane;
     refresh_check_on = 1'b0;
     commit_masks(random_masks());
     set_delays(2, 8);
@@ -377,8 +379,11 @@
     hold_banks[0] = 16'h0;
     wait_drained();
 
-    for (int scenario = 0; scenario < 4; scenario++) begin
-      phase($sformatf("Forced REFpbs on lane 0, queue lengths of scenario %0d", scenario));
+    // Every scenario on lane 0, then one scenario on each other lane
+    for (int run = 0; run < 7; run++) begin
+      scenario = run < 4 ? run : run - 3;
+      lane = run < 4 ? 0 : run - 3;
+      phase($sformatf("Forced REFpbs on lane %0d, queue lengths of scenario %0d", lane, scenario));
       for (int b = 0; b < 16; b++)
         case (scenario)
           0: queue_length[b] = (5 * b + 3) % 16;
@@ -392,15 +397,15 @@
       register_write(REG_REFRESH_INTERVAL, 32'd128);
       register_write(REG_REFRESH_DURATION, 32'd8);
       register_write(REG_POSTPONE_LIMIT, 32'd2);
-      hold_banks[0] = 16'hFFFF;
+      hold_banks[lane] = 16'hFFFF;
       pulse_reset(1'b1, 1'b0);
       row = 16'($urandom);
       sent = 0;
       for (int b = 0; b < 16; b++)
-        send(sent++ % 2, make_request(0, b, row, 0, 1'b1, 200 + b));
+        send(sent++ % 2, make_request(lane, b, row, 0, 1'b1, 200 + b));
       for (int b = 0; b < 16; b++)
         for (int k = 0; k < queue_length[b]; k++)
-          send(sent++ % 2, make_request(0, b, row, k, 1'b0, 200 + b));
+          send(sent++ % 2, make_request(lane, b, row, k, 1'b0, 200 + b));
       wait_ready();
 
       candidates = 16'hFFFF;
@@ -409,24 +414,24 @@
         for (int b = 0; b < 16; b++)
           if (candidates[b] && (expected < 0 || queue_length[b] < queue_length[expected])) expected = b;
         waited = 0;
-        while (refresh_history[0].size() <= step && waited < 4000) begin
+        while (refresh_history[lane].size() <= step && waited < 4000) begin
           @(posedge clk);
           waited++;
         end
-        if (refresh_history[0].size() <= step) begin
-          fail($sformatf("scenario %0d: no forced REFpb %0d on lane 0 within 4000 cycles", scenario, step));
+        if (refresh_history[lane].size() <= step) begin
+          fail($sformatf("scenario %0d: no forced REFpb %0d on lane %0d within 4000 cycles", scenario, step, lane));
           break;
         end
-        refreshed = refresh_history[0][step];
+        refreshed = refresh_history[lane][step];
         if (refreshed != expected)
-          fail($sformatf("scenario %0d step %0d: forced REFpb to bank %0d (queue %0d), expected bank %0d (queue %0d)",
-                         scenario, step, refreshed, queue_length[refreshed], expected, queue_length[expected]));
+          fail($sformatf("lane %0d scenario %0d step %0d: forced REFpb to bank %0d (queue %0d), expected bank %0d (queue %0d)",
+                         lane, scenario, step, refreshed, queue_length[refreshed], expected, queue_length[expected]));
         candidates[refreshed] = 1'b0;
-        hold_banks[0][refreshed] = 1'b0;
+        hold_banks[lane][refreshed] = 1'b0;
         // Shorter interval once the queues stand, so the limit is reached again sooner
         if (step == 0) register_write(REG_REFRESH_INTERVAL, 32'd24);
       end
-      hold_banks[0] = 16'h0;
+      hold_banks[lane] = 16'h0;
       wait_drained();
     end
     load_refresh_config(207, 136, 8);
@@ -441,6 +446,7 @@
     int     first_row;
     int     start_count;
     int     idle_slots;
+    int     lane;
     logic [15:0] blocked;
     commit_masks(random_masks());
     load_refresh_config(80, 40, 6);
@@ -504,23 +510,25 @@
 
     // Three banks of lane 0 in turn, each with a full queue deferred behind its
     // refresh, drain back to back although nothing completes for hundreds of
-    // cycles. Together their drains take every window entry.
-    phase("Three full bank queues on lane 0 drain back to back with slow completions");
+    // cycles. Together their drains take every window entry. One bank of each
+    // other lane follows.
+    phase("Full bank queues drain back to back with slow completions, three on lane 0 and one per other lane");
     load_refresh_config(40, 16, 8);
-    delay_min[0] = 500;
-    delay_max[0] = 520;
-    for (int burst = 0; burst < 3; burst++) begin
-      wait_refresh(0, refreshed);
+    for (int burst = 0; burst < 6; burst++) begin
+      lane = burst < 3 ? 0 : burst - 2;
+      delay_min[lane] = 500;
+      delay_max[lane] = 520;
+      wait_refresh(lane, refreshed);
       first_row = int'($urandom_range(65535));
       for (int i = 0; i < 16; i++)
-        send(i % 2, make_request(0, refreshed, (first_row + 3 * i) % 65536, int'($urandom_range(31)), i % 2 == 0, 120 + i));
-      start_count = bank_command_count[{2'd0, refreshed}];
-      do @(posedge clk); while (reopen_of(0, refreshed) < 0);
-      reopen = reopen_of(0, refreshed);
+        send(i % 2, make_request(lane, refreshed, (first_row + 3 * i) % 65536, int'($urandom_range(31)), i % 2 == 0, 120 + i));
+      start_count = bank_command_count[{lane[1:0], refreshed}];
+      do @(posedge clk); while (reopen_of(lane, refreshed) < 0);
+      reopen = reopen_of(lane, refreshed);
       while (cycle < reopen + 32) @(posedge clk);
-      if (bank_command_count[{2'd0, refreshed}] - start_count != 16)
-        fail($sformatf("lane 0 bank %0d drained %0d of 16 deferred requests in the 32 cycles after it reopened",
-                       refreshed, bank_command_count[{2'd0, refreshed}] - start_count));
+      if (bank_command_count[{lane[1:0], refreshed}] - start_count != 16)
+        fail($sformatf("lane %0d bank %0d drained %0d of 16 deferred requests in the 32 cycles after it reopened",
+                       lane, refreshed, bank_command_count[{lane[1:0], refreshed}] - start_count));
     end
     set_delays(8, 40);
     wait_drained();
@@ -529,31 +537,33 @@
     // hold deferred requests behind writes whose completions are held. A forced
     // REFpb to a held bank waits for its write, so the refresh debt is not judged here.
     refresh_check_on = 1'b0;
-    for (int pass = 0; pass < 2; pass++) begin
-      phase($sformatf("Stream on lane 0 past eight blocked banks, pass %0d", pass));
-      blocked = pass == 0 ? 16'h00FF : 16'hFF00;
+    // Both passes on lane 0, then one on each other lane
+    for (int pass = 0; pass < 5; pass++) begin
+      lane = pass < 2 ? 0 : pass - 1;
+      phase($sformatf("Stream on lane %0d past eight blocked banks, pass %0d", lane, pass));
+      blocked = pass % 2 == 0 ? 16'h00FF : 16'hFF00;
       // No REFpb falls in the pass, because one to a held bank would keep it closed
       load_refresh_config(4000, 16, 8);
-      hold_banks[0] = blocked;
+      hold_banks[lane] = blocked;
       set_delays(2, 8);
       first_row = int'($urandom_range(65535));
       // The second pass puts sixteen held reads of the open banks first, so the
       // blocking writes sit higher in the window
-      hold_row[0] = 16'(first_row + 2);
-      hold_enable[0] = pass == 1;
-      if (pass == 1)
-        for (int i = 0; i < 16; i++) send(i % 2, make_request(0, i % 8, first_row + 2, i, 1'b0, 72));
+      hold_row[lane] = 16'(first_row + 2);
+      hold_enable[lane] = pass % 2 == 1;
+      if (pass % 2 == 1)
+        for (int i = 0; i < 16; i++) send(i % 2, make_request(lane, i % 8, first_row + 2, i, 1'b0, 72));
       for (int bank = 0; bank < 16; bank++)
-        if (blocked[bank]) send(bank % 2, make_request(0, bank, first_row, 0, 1'b1, 70));
+        if (blocked[bank]) send(bank % 2, make_request(lane, bank, first_row, 0, 1'b1, 70));
       wait_cycles(20);
       for (int bank = 0; bank < 16; bank++)
         if (blocked[bank]) begin
-          send(0, make_request(0, bank, first_row, 0, 1'b0, 71));
-          send(1, make_request(0, bank, first_row + 1, 1, 1'b0, 71));
+          send(0, make_request(lane, bank, first_row, 0, 1'b0, 71));
+          send(1, make_request(lane, bank, first_row + 1, 1, 1'b0, 71));
         end
       wait_cycles(20);
       default_profile();
-      lane_enable = 4'b0001;
+      lane_enable = 4'b0001 << lane;
       bank_enable = ~blocked;
       row_exclude = 16'(first_row + 2);
       row_exclude_on = 1'b1;
@@ -562,15 +572,15 @@
       idle_slots = 0;
       repeat (300) begin
         @(posedge clk);
-        if (cmd_valid[0] !== 1'b1) idle_slots++;
+        if (cmd_valid[lane] !== 1'b1) idle_slots++;
       end
       stop_traffic();
-      $display("BENCH lane 0 stream past blocked banks %04h: %0d of 300 slots empty", blocked, idle_slots);
+      $display("BENCH lane %0d stream past blocked banks %04h: %0d of 300 slots empty", lane, blocked, idle_slots);
       if (idle_slots > 12)
-        fail($sformatf("lane 0 left %0d of 300 slots empty with a stream waiting and banks %04h blocked",
-                       idle_slots, blocked));
-      hold_banks[0] = 16'h0;
-      hold_enable[0] = 1'b0;
+        fail($sformatf("lane %0d left %0d of 300 slots empty with a stream waiting and banks %04h blocked",
+                       lane, idle_slots, blocked));
+      hold_banks[lane] = 16'h0;
+      hold_enable[lane] = 1'b0;
       row_exclude_on = 1'b0;
       set_delays(8, 40);
       wait_drained();
@@ -584,6 +594,8 @@
     int backpressure_before;
     int peak;
     int column;
+    int lane;
+    int bank;
     logic [3:0] refreshed;
     logic [15:0] held_row;
     refresh_check_on = 1'b0;
@@ -622,20 +634,22 @@
     // Full bank queue on each bank of lane 0 in turn. A read blocked behind a held
     // write heads the queue, then a write and a read of one address that rewinds on
     // it, and more requests of the bank wait at the check while the queue drains.
-    phase("Full bank queues on lane 0 with a rewind near the head and requests of the bank waiting");
-    for (int bank = 0; bank < 16; bank++) begin
+    phase("Full bank queues with a rewind near the head and requests of the bank waiting, every bank of lane 0 first");
+    for (int run = 0; run < 25; run++) begin
+      lane = run < 16 ? 0 : (run - 16) % 3 + 1;
+      bank = run < 16 ? run : (run % 2 == 0 ? 13 : int'($urandom_range(15)));
       held_row = 16'($urandom);
       column = int'($urandom_range(31));
-      hold_banks[0] = 16'h1 << bank;
-      send(0, make_request(0, bank, held_row, column, 1'b1, 60));
+      hold_banks[lane] = 16'h1 << bank;
+      send(0, make_request(lane, bank, held_row, column, 1'b1, 60));
       wait_cycles(12);
-      send(0, make_request(0, bank, held_row, column, 1'b0, 61));
-      send(1, make_request(0, bank, held_row + 16'd1, column, 1'b1, 62));
-      send(0, make_request(0, bank, held_row + 16'd1, column, 1'b0, 63));
+      send(0, make_request(lane, bank, held_row, column, 1'b0, 61));
+      send(1, make_request(lane, bank, held_row + 16'd1, column, 1'b1, 62));
+      send(0, make_request(lane, bank, held_row + 16'd1, column, 1'b0, 63));
       for (int i = 0; i < 17; i++)
-        send(1 - i % 2, make_request(0, bank, held_row + 16'(7 * i + 2), int'($urandom_range(31)), i % 3 == 0, 64 + i % 4));
+        send(1 - i % 2, make_request(lane, bank, held_row + 16'(7 * i + 2), int'($urandom_range(31)), i % 3 == 0, 64 + i % 4));
       wait_cycles(40);
-      hold_banks[0] = 16'h0;
+      hold_banks[lane] = 16'h0;
       wait_drained();
     end
 
@@ -852,6 +866,374 @@
           wait_drained();
         end
       end
+  endtask
+
+  // RELEASE RATE AND CHAIN YIELD
+  int     id_release_count [256];
+  longint id_first_release [256];
+  longint id_last_release [256];
+  int     double_release_cycles = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1) begin
+      if (rel0_valid === 1'b1) begin
+        if (id_release_count[rel0_id] == 0) id_first_release[rel0_id] = cycle;
+        id_release_count[rel0_id]++;
+        id_last_release[rel0_id] = cycle;
+      end
+      if (rel1_valid === 1'b1) begin
+        if (id_release_count[rel1_id] == 0) id_first_release[rel1_id] = cycle;
+        id_release_count[rel1_id]++;
+        id_last_release[rel1_id] = cycle;
+      end
+      if (rel0_valid === 1'b1 && rel1_valid === 1'b1) double_release_cycles++;
+    end
+
+  function automatic void clear_release_counts(input int id);
+    id_release_count[id] = 0;
+    id_first_release[id] = -1;
+    id_last_release[id] = -1;
+  endfunction
+
+  // Lanes 0 and 1 complete a train of one ID behind its oldest request, which
+  // lane 2 holds. Returns once every request of the train has completed.
+  task automatic build_train(input int id, input int length, input logic [15:0] held_row);
+    int waited;
+    hold_row[2] = held_row;
+    hold_enable[2] = 1'b1;
+    send(0, make_request(2, open_bank(2), held_row, 0, 1'b0, id));
+    wait_cycles(20);
+    for (int i = 0; i < length; i++)
+      send(i % 2, make_request(i % 2, int'($urandom_range(15)), int'($urandom_range(65535)),
+                               int'($urandom_range(31)), i % 4 == 0, id));
+    waited = 0;
+    while (driver0.depth() > 0 || driver1.depth() > 0 || commanded < accepted
+           || scheduler_depth[0] + scheduler_depth[1] > 0) begin
+      @(posedge clk);
+      if (++waited > 5000) begin
+        fail($sformatf("train of id %0d not completed within 5000 cycles", id));
+        break;
+      end
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic test_release_sweep();
+    int     length;
+    int     span;
+    longint freed;
+    longint waited;
+    logic [15:0] held_row;
+    refresh_check_on = 1'b0;
+    commit_masks(random_masks());
+    set_delays(2, 6);
+
+    // One ID with every tag done after its head releases two tags a cycle
+    phase("One ID with every tag done behind its held head releases two a cycle");
+    // Long trains of two lengths, so that most tags are met in both release slots
+    for (int pass = 0; pass < 2; pass++) begin
+      length = 420 + pass;
+      held_row = 16'($urandom);
+      clear_release_counts(80 + pass);
+      build_train(80 + pass, length, held_row);
+      double_release_cycles = 0;
+      hold_enable[2] = 1'b0;
+      wait_drained();
+      span = int'(id_last_release[80 + pass] - id_first_release[80 + pass]) + 1;
+      $display("BENCH id %0d: %0d releases in %0d cycles, %0d cycles with two", 80 + pass,
+               id_release_count[80 + pass], span, double_release_cycles);
+      if (id_release_count[80 + pass] != length + 1)
+        fail($sformatf("id %0d: %0d releases, %0d sent", 80 + pass, id_release_count[80 + pass], length + 1));
+      if (2 * span > id_release_count[80 + pass] + 2)
+        fail($sformatf("id %0d: %0d releases took %0d cycles, slower than two a cycle", 80 + pass,
+                       id_release_count[80 + pass], span));
+    end
+
+    // A head of another ID waiting behind a long chain gets a slot within a few cycles
+    phase("A waiting head of another ID takes a slot from a long chain");
+    for (int pass = 0; pass < 2; pass++) begin
+      held_row = 16'($urandom);
+      clear_release_counts(84);
+      clear_release_counts(85);
+      hold_banks[3] = 16'h1 << (5 + pass);
+      send(1, make_request(3, 5 + pass, int'($urandom_range(65535)), 0, 1'b0, 85));
+      for (int i = 0; i < 2 * pass; i++)
+        send(1, make_request(3, 5 + pass, int'($urandom_range(65535)), i + 1, 1'b0, 85));
+      build_train(84, 160, held_row);
+      hold_enable[2] = 1'b0;
+      waited = 0;
+      while (id_release_count[84] < 20 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      hold_banks[3] = 16'h0;
+      freed = cycle;
+      wait_drained();
+      $display("BENCH id 85 released at cycle %0d, %0d cycles after its completion was let go; id 84 from %0d to %0d",
+               id_first_release[85], id_first_release[85] - freed, id_first_release[84], id_last_release[84]);
+      if (id_first_release[85] < 0 || id_first_release[85] - freed > 24)
+        fail($sformatf("id 85 waited %0d cycles behind the chain of id 84", id_first_release[85] - freed));
+      if (id_last_release[84] - id_first_release[85] < 20)
+        fail("the chain of id 84 had nearly ended before id 85 released, no yield seen");
+    end
+    set_delays(8, 40);
+  endtask
+
+  // WINDOW INDEX SWEEPS
+  // Count empty slots of one lane over a number of cycles.
+  task automatic count_idle_slots(input int lane, input int span, output int idle);
+    idle = 0;
+    repeat (span) begin
+      @(posedge clk);
+      if (cmd_valid[lane] !== 1'b1) idle++;
+    end
+  endtask
+
+  // Waits until a lane holds a number of commands at the scheduler.
+  task automatic wait_lane_depth(input int lane, input int count);
+    int waited;
+    waited = 0;
+    while (scheduler_depth[lane] < count || driver0.depth() > 0 || driver1.depth() > 0) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("lane %0d holds %0d commands, %0d expected", lane, scheduler_depth[lane], count));
+        break;
+      end
+    end
+  endtask
+
+  // Reads to one bank whose completions are held take the lowest window entries,
+  // so the next command on the lane is allocated entry depth.
+  task automatic fill_window(input int lane, input int bank, input int depth, input logic [15:0] row);
+    for (int i = 0; i < depth; i++) send(i % 2, make_request(lane, bank, row + 16'(i), i % 32, 1'b0, 150 + i % 8));
+    wait_lane_depth(lane, depth);
+  endtask
+
+  longint accept_cycle = -1;
+  logic   accept_watch = 1'b0;
+
+  always @(posedge clk)
+    if (accept_watch && req0_valid === 1'b1 && req0_ready === 1'b1) begin
+      accept_cycle = cycle;
+      accept_watch = 1'b0;
+    end
+
+  task automatic test_window_sweep();
+    int lane;
+    int bank;
+    int start_count;
+    longint last_command;
+    logic [3:0] filler;
+    int column;
+    int idle;
+    int depth;
+    logic [3:0] refreshed;
+    logic [15:0] row;
+    refresh_check_on = 1'b0;
+    commit_masks(random_masks());
+
+    // The write blocking a deferred read sits at each window index in turn, on bank 13
+    // of lane 0. A stream to the other banks must keep every slot, because the blocked
+    // bank may not drain.
+    phase("A hazard blocked at each window index while a stream passes");
+    load_refresh_config(4000, 16, 8);
+    for (depth = 0; depth < 38; depth++) begin
+      lane = depth < 34 ? 0 : depth - 34;
+      bank = lane == 0 ? 13 : int'($urandom_range(15));
+      filler = 4'((bank + 1 + int'($urandom_range(13))) % 16);
+      row = 16'($urandom);
+      column = int'($urandom_range(31));
+      set_delays(1, 3);
+      hold_banks[lane] = (16'h1 << bank) | (16'h1 << filler);
+      fill_window(lane, filler, depth, row + 16'd100);
+      send(0, make_request(lane, bank, row, column, 1'b1, 160));
+      wait_lane_depth(lane, depth + 1);
+      send(0, make_request(lane, bank, row, column, 1'b0, 161));
+      send(1, make_request(lane, bank, row + 16'd1, column, 1'b0, 162));
+      send(0, make_request(lane, bank, row + 16'd2, column ^ 1, 1'b1, 163));
+      wait_cycles(12);
+      default_profile();
+      lane_enable = 4'b0001 << lane;
+      bank_enable = ~hold_banks[lane];
+      traffic_on = 1'b1;
+      wait_cycles(30);
+      count_idle_slots(lane, 150, idle);
+      stop_traffic();
+      $display("BENCH lane %0d bank %0d blocked at window index %0d: %0d of 150 slots empty", lane, bank, depth, idle);
+      if (idle > 6)
+        fail($sformatf("lane %0d left %0d of 150 slots empty with bank %0d blocked at window index %0d",
+                       lane, idle, bank, depth));
+      hold_banks[lane] = 16'h0;
+      wait_drained();
+    end
+
+    // A write and a read of one odd column deferred behind a refresh, with the
+    // write's entry at each window index of lane 0 and at some indices of the other
+    // lanes. The read's drain must hit the write, and the write of the next column,
+    // drained later, must hit the read before it. The held fillers go to the bank
+    // refreshed just before, which stays out of the refresh round, because a REFpb
+    // to a bank with held commands would keep it closed.
+    phase("Deferred write and read of one address with the write at each window index");
+    load_refresh_config(48, 16, 8);
+    set_refresh_delays(2, 6);
+    set_delays(12, 16);
+    for (int run = 0; run < 68; run++) begin
+      lane = run < 44 ? 0 : (run - 44) % 3 + 1;
+      depth = run < 44 ? run : 5 * ((run - 44) / 3) + (run - 44) % 3;
+      wait_refresh(lane, filler);
+      while (reopen_of(lane, 4'(filler)) < 0 || cycle < reopen_of(lane, 4'(filler))) @(posedge clk);
+      row = 16'($urandom);
+      hold_banks[lane] = 16'h1 << filler;
+      fill_window(lane, filler, depth, row + 16'd100);
+      wait_refresh(lane, refreshed);
+      column = 2 * int'($urandom_range(15)) + 1;
+      send(0, make_request(lane, refreshed, row, column, 1'b1, 170));
+      send(0, make_request(lane, refreshed, row, column, 1'b0, 171));
+      send(0, make_request(lane, refreshed, row, column ^ 1, 1'b0, 172));
+      send(0, make_request(lane, refreshed, row, column ^ 1, 1'b1, 173));
+      wait_cycles(40);
+      hold_banks[lane] = 16'h0;
+      wait_drained();
+    end
+    set_refresh_delays(4, 24);
+
+    // A read that hits a drained write of a bank whose queue is draining stops the
+    // drains at once. An uncontended request is checked four cycles after the port
+    // takes it and the last drain picked in that cycle is on the lane two cycles
+    // later, so no command of the bank may follow six cycles after the port.
+    phase("A hit on a draining bank stops its drains in the next cycle");
+    load_refresh_config(32, 16, 8);
+    for (int run = 0; run < 6; run++) begin
+      lane = run < 3 ? 0 : run - 2;
+      bank = 13;
+      do wait_refresh(lane, refreshed); while (lane == 0 && refreshed != 4'(bank));
+      bank = int'(refreshed);
+      row = 16'($urandom);
+      column = int'($urandom_range(31));
+      hold_row[lane] = row;
+      hold_enable[lane] = 1'b1;
+      start_count = bank_command_count[{lane[1:0], refreshed}];
+      send(0, make_request(lane, bank, row, column, 1'b1, 190));
+      for (int i = 0; i < 14; i++) send(0, make_request(lane, bank, row + 16'(i + 1), i, i % 3 == 0, 191));
+      while (bank_command_count[{lane[1:0], refreshed}] == start_count) @(posedge clk);
+      wait_cycles(2);
+      accept_cycle = -1;
+      accept_watch = 1'b1;
+      send(0, make_request(lane, bank, row, column, 1'b0, 192));
+      wait_cycles(30);
+      last_command = bank_command_cycle[{lane[1:0], refreshed}];
+      $display("BENCH lane %0d bank %0d: read taken at cycle %0d, last drain on the lane at %0d, %0d of 15 issued",
+               lane, bank, accept_cycle, last_command, bank_command_count[{lane[1:0], refreshed}] - start_count);
+      if (accept_cycle < 0 || last_command > accept_cycle + 6)
+        fail($sformatf("lane %0d bank %0d drained at cycle %0d after a hit blocked it, read taken at %0d",
+                       lane, bank, last_command, accept_cycle));
+      if (bank_command_count[{lane[1:0], refreshed}] - start_count > 14)
+        fail($sformatf("lane %0d bank %0d drained its whole queue before the read reached the check", lane, bank));
+      hold_enable[lane] = 1'b0;
+      wait_drained();
+    end
+    set_delays(8, 40);
+    load_refresh_config(207, 136, 8);
+  endtask
+
+  // DRAIN ORDER
+  // After the blocking writes of several banks complete, their queues drain in
+  // rotation: each drain goes to the lowest eligible bank above the last drained one.
+  logic       drain_order_on = 1'b0;
+  int         drain_order_lane = 0;
+  int         drain_order_checked = 0;
+  int         drain_remaining [16];
+  longint     drain_free_cycle [16];          // completion of the bank's blocking write, -1 while held
+  int         drain_previous = -1;
+  logic [8:0] drain_blocking_tag [16];
+  logic       drain_blocking_known [16];
+
+  always @(posedge clk)
+    if (drain_order_on && rst_n === 1'b1) begin
+      int lane;
+      int bank;
+      int expected;
+      logic settled;
+      logic [15:0] eligible;
+      lane = drain_order_lane;
+      if (cpl_valid[lane] === 1'b1 && cpl_refresh[lane] === 1'b0)
+        for (int b = 0; b < 16; b++)
+          if (drain_blocking_known[b] && drain_free_cycle[b] < 0 && cpl_tag[9*lane +: 9] == drain_blocking_tag[b])
+            drain_free_cycle[b] = cycle;
+      if (cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b0) begin
+        bank = int'(cmd_bank[4*lane +: 4]);
+        if (!drain_blocking_known[bank] && drain_remaining[bank] > 0) begin
+          drain_blocking_tag[bank] = cmd_tag[9*lane +: 9];
+          drain_blocking_known[bank] = 1'b1;
+        end else if (drain_remaining[bank] > 0) begin
+          // A bank freed in the last few cycles may or may not be eligible yet, so
+          // the pick is judged only when every bank is clearly blocked or free.
+          settled = 1'b1;
+          eligible = '0;
+          for (int b = 0; b < 16; b++)
+            if (drain_remaining[b] > 0 && drain_blocking_known[b] && drain_free_cycle[b] >= 0) begin
+              if (cycle - drain_free_cycle[b] < 8) settled = 1'b0;
+              eligible[b] = 1'b1;
+            end
+          if (settled && drain_previous >= 0) begin
+            expected = -1;
+            for (int b = drain_previous + 1; b < 16 && expected < 0; b++) if (eligible[b]) expected = b;
+            for (int b = 0; b < 16 && expected < 0; b++) if (eligible[b]) expected = b;
+            drain_order_checked++;
+            if (bank != expected)
+              fail($sformatf("lane %0d drained bank %0d after bank %0d, expected bank %0d (eligible %04h)",
+                             lane, bank, drain_previous, expected, eligible));
+          end
+          drain_remaining[bank]--;
+          drain_previous = bank;
+        end
+      end
+    end
+
+  task automatic check_drain_order();
+    logic [15:0] banks;
+    logic [15:0] row;
+    int count;
+    int written;
+    refresh_check_on = 1'b0;
+    load_refresh_config(4000, 16, 8);
+    for (int lane = 0; lane < 4; lane++) begin
+      phase($sformatf("Drain order over five banks of lane %0d", lane));
+      banks = 16'h2000 | (16'h1 << int'($urandom_range(3))) | (16'h10 << int'($urandom_range(3)))
+            | (16'h100 << int'($urandom_range(3))) | 16'h4000;
+      set_delays(4, 4);
+      hold_banks[lane] = banks;
+      drain_order_lane = lane;
+      drain_previous = -1;
+      drain_order_checked = 0;
+      for (int b = 0; b < 16; b++) begin
+        drain_remaining[b] = 0;
+        drain_free_cycle[b] = -1;
+        drain_blocking_known[b] = 1'b0;
+      end
+      drain_order_on = 1'b1;
+      written = 0;
+      row = 16'($urandom);
+      for (int b = 0; b < 16; b++)
+        if (banks[b]) begin
+          count = 4 + int'($urandom_range(4));
+          drain_remaining[b] = count;
+          // One port, so the read that hits the write is the first of the bank to be deferred
+          send(0, make_request(lane, b, row, 3, 1'b1, 180 + b));
+          wait_lane_depth(lane, ++written);
+          send(0, make_request(lane, b, row, 3, 1'b0, 180 + b));
+          for (int i = 1; i < count; i++) send(0, make_request(lane, b, row + 16'(i), i, i % 2 == 0, 200 + b));
+          wait_cycles(12);
+        end
+      wait_cycles(20);
+      hold_banks[lane] = 16'h0;
+      wait_drained();
+      drain_order_on = 1'b0;
+      $display("BENCH lane %0d: %0d drain picks judged", lane, drain_order_checked);
+      if (drain_order_checked < 8) fail($sformatf("lane %0d: only %0d drain picks judged", lane, drain_order_checked));
+    end
+    set_delays(8, 40);
+    load_refresh_config(207, 136, 8);
   endtask
 
   // MODEL CASE FROM tests/cases
