@@ -17,3 +17,4 @@
 | 2026-12-25 | queich_rrd_port_register | queich_rrd | placement, port registers ahead of the hash (commit 01550d9) | +71.6 | 0 | -6.4 | 59 edges | not run | 9,172 synthesized | 41,794 |
 | 2026-12-25 | queich_rrd_port_register | rrd_redirector | placement (commit 01550d9) | +75.6 | 0 | -4.9 | 1 edge | not run | 15,915 synthesized | 3,377 |
 | 2026-12-25 | queich_rrd_port_register | rrd_ordering | placement (commit 01550d9) | +23.6 | 0 | -11.0 | 3 edges | not run | 53,746 synthesized | 9,788 |
+| 2026-12-25 | mutants | all levels | bench and mutants (commit 604ac20) | | | | | | redirector 28, ordering 26, top 22 of 30 caught | |
