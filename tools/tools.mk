@@ -38,6 +38,9 @@ count_cells = awk -v level=$(2) -f tools/cells.awk $(1) > $(3) || { cat $(3); fa
 LAYOUT_TOOL_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -30 $(2); false; }
 
+# Hook files that bring the layout tool's own commands into the flow's stages.
+LAYOUT_HOOKS := $(abspath tools/hooks)
+
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,LOG,PLUSARGS)
 simulate = $(SIMULATOR) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1 || { tail -30 $(4); false; }
