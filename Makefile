@@ -21,8 +21,8 @@ partition_views := $(wildcard $(foreach p,$(PARTITIONS),build/$(p)/$(p)_slow.lib
 SYNTH_OPTIONS_queich_rrd := $(foreach p,$(PARTITIONS),blackbox $(p)) $(foreach view,$(partition_views),lib $(view))
 
 define synth_level
-build/$(1)/synth.v: $(call design_json,$(1)) $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl \
-  $(if $(filter queich_rrd,$(1)),$(partition_views))
+build/$(1)/synth.v: $(call stamp,$(call design_json,$(1)) $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl \
+  $(if $(filter queich_rrd,$(1)),$(partition_views)))
 	@test -n "$(call design_files,$(1))" || { echo "$(call design_json,$(1)) names no RTL files"; false; }
 	mkdir -p build/$(1)/synth
 	printf '%s\n' $(call design_files,$(1)) > build/$(1)/synth/sources.f

@@ -28,25 +28,42 @@ proc match_names {names patterns} {
   return $matched
 }
 
-# CORNER
-# Every stage times the slow corner. Timing views are written one corner a session, because
-# with several corners loaded a fast view takes the slow clock-to-output.
+# CORNERS
+# Timing views are written one corner a session, because with several corners loaded a fast
+# view takes the slow clock-to-output. Repair after the clock tree times the slow and the fast
+# corner together, for setup and hold.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
 set corner_codes {slow SS typical TT fast FF}
-if {![dict exists $corner_codes $corner]} {
-  error "unknown corner '$corner': expected one of [dict keys $corner_codes]"
+foreach name $corners {
+  if {![dict exists $corner_codes $name]} {
+    error "unknown corner '$name': expected one of [dict keys $corner_codes]"
+  }
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc read_corner_liberty {name file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $name $file
+  } else {
+    read_liberty $file
+  }
+}
+foreach name $corners {
+  set code [dict get $corner_codes $name]
+  foreach group {AO_@VT_${code}_nldm_211120.lib.gz INVBUF_@VT_${code}_nldm_220122.lib.gz
+                 OA_@VT_${code}_nldm_211120.lib.gz SEQ_@VT_${code}_nldm_220123.lib
+                 SIMPLE_@VT_${code}_nldm_211120.lib.gz} {
+    foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_[subst $group]] { read_corner_liberty $name $file }
+  }
+  # The SRAMs have a typical view only, which every corner reads.
+  foreach file [glob $platform/lib/NLDM/fakeregfile_*.lib] { read_corner_liberty $name $file }
+  foreach partition [split $::env(FLOW_PARTITIONS)] {
+    read_corner_liberty $name $::env(FLOW_ROOT)/$partition/${partition}_$name.lib
+  }
 }
 set code [dict get $corner_codes $corner]
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_AO_@VT_${code}_nldm_211120.lib.gz] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_@VT_${code}_nldm_220122.lib.gz] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_OA_@VT_${code}_nldm_211120.lib.gz] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SEQ_@VT_${code}_nldm_220123.lib] { read_liberty $file }
-foreach file [vt_files $platform/lib/NLDM/asap7sc7p5t_SIMPLE_@VT_${code}_nldm_211120.lib.gz] { read_liberty $file }
-# The SRAMs have a typical view only, which every corner reads.
-foreach file [glob $platform/lib/NLDM/fakeregfile_*.lib] { read_liberty $file }
-foreach partition [split $::env(FLOW_PARTITIONS)] {
-  read_liberty $::env(FLOW_ROOT)/$partition/${partition}_$corner.lib
-}
 
 # DESIGN
 if {$::env(FLOW_INPUT) eq "netlist"} {
@@ -61,11 +78,18 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
 } else {
   read_db $::env(FLOW_INPUT)
 }
+# From the clock tree on, the constraints count port budgets from the registers' mean clock
+# arrival, and clocks are propagated.
+set ::clock_tree_built [expr {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)}]
 # A constraint that matches nothing stops the flow.
 tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
 set empty_constraints [lsearch -all -inline -regexp [split $sdc_messages "\n"] {not found|does nothing}]
 if {[llength $empty_constraints] > 0} {
   error "constraints that match nothing in $::env(FLOW_SDC): [lindex $empty_constraints 0]"
+}
+
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # PARASITICS

@@ -127,6 +127,27 @@ if {$chained != $all_flops} {
   error "scan chains hold $chained of $all_flops flops in $level; some clock has no chain"
 }
 
+# A net that nothing reads goes, with the cells that drive it and, in turn, their own inputs.
+proc remove_unloaded {net} {
+  set block [ord::get_db_block]
+  set pending [list [$net getName]]
+  while {[llength $pending] > 0} {
+    set current [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$current eq "NULL" || [llength [$current getBTerms]] > 0} continue
+    set loads [lmap iterm [$current getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 0} continue
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [[$input getNet] getName] }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $current
+  }
+}
+
 # STITCH
 # Each chain runs from scan_in[i] to scan_out[i]. At the top the RTL already joins the
 # partitions in order, so the top's run goes between scan_in[i] and the first partition.
@@ -151,15 +172,11 @@ foreach chain $chains {
   if {$first_partition ne "" && $index < $scan_chains} {
     $partition_pin connect $previous
   } else {
+    # The RTL's constant output goes, with the tie cell and any buffers that synthesis put behind it.
     set tie_net [$scan_out getNet]
     if {$tie_net ne "NULL"} {
       $scan_out disconnect
-      foreach iterm [$tie_net getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if {[llength [$tie_net getITerms]] == 0} { odb::dbNet_destroy $tie_net }
+      remove_unloaded $tie_net
     }
     $scan_out connect $previous
   }

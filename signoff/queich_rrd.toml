@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/queich_rrd/synth.v"
-def = "build/queich_rrd/3_detail_place.def"
+def = "build/queich_rrd/6_final.def"
+gds = "build/queich_rrd/queich_rrd.gds"
 
 # MODES
 [[mode]]

@@ -3,7 +3,8 @@ design = "designs/rrd_ordering.json"
 
 [files]
 synth = "build/rrd_ordering/synth.v"
-def = "build/rrd_ordering/3_detail_place.def"
+def = "build/rrd_ordering/6_final.def"
+gds = "build/rrd_ordering/rrd_ordering.gds"
 
 # MODES
 [[mode]]

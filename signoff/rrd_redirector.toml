@@ -3,7 +3,8 @@ design = "designs/rrd_redirector.json"
 
 [files]
 synth = "build/rrd_redirector/synth.v"
-def = "build/rrd_redirector/3_detail_place.def"
+def = "build/rrd_redirector/6_final.def"
+gds = "build/rrd_redirector/rrd_redirector.gds"
 
 # MODES
 [[mode]]

@@ -43,3 +43,26 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFHQNx*_ASAP7_75t_L DFFHQNx*_ASAP7_75t_SL SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_SL}
+
+# CLOCK TREE
+set clock_wire_layer M5               ;# clock wires are estimated on M5, not at the platform's 51 ohm/um
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 70            ;# at the slow corner, for 60 ps at the typical one
+set clock_cluster_size 24
+set clock_insertion_target 240      ;# mean register insertion at the slow corner, both partitions
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 20
+set macro_clock_pin_names {rclk wclk}
+set sram_clock_buffer_cell BUFx8_ASAP7_75t_L  ;# a leaf of its own for each SRAM
+
+# REPAIR
+# The top's flat timing reads hold inside a partition a few ps worse than the partition alone.
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set route_adjustments {M2 0.5 M3 0.35}
+set route_adjustment_default 0.2
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
