@@ -578,12 +578,16 @@ module rrd_ordering
 
   // CHECKS
   // rst_n can be high for some cycles before the first reset, while every register is
-  // still unknown, so the checks wait until a reset has been seen.
+  // still unknown, so the checks wait until a reset has been seen. A random start state can
+  // shift a few low cycles through the reset pipeline, so a reset counts after eight.
 `ifndef SYNTHESIS
-  bit reset_seen;
+  bit [3:0] reset_cycles = 4'd0;
+  bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) reset_seen <= 1'b1;
+    if (rst_n) reset_cycles <= 4'd0;
+    else if (reset_cycles != 4'd15) reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd8) reset_seen <= 1'b1;
   end
 
   property distinct_slots;
