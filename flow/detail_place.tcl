@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every port gets a buffer of its own, so that its load and drive do not depend on the logic
+# behind it. Repair keeps these.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -44,6 +44,7 @@ set async_inputs {}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFHQNx*_ASAP7_75t_L DFFHQNx*_ASAP7_75t_SL SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_SL}
 
 # CLOCK TREE
