@@ -45,6 +45,10 @@ LAYOUT_HOOKS := $(abspath tools/hooks)
 # $(call simulate,FILE_LIST,TOP,SEED,LOG,PLUSARGS)
 simulate = $(SIMULATOR) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1 || { tail -30 $(4); false; }
 
+# The netlist checks take this command and fill in {files} (the file list) and {top} (the testbench).
+# Path delays and timing checks are off, since the cell models run at zero delay.
+netlist_simulation = $(SIMULATOR) sim --threads $(THREADS) -nospecify --seed 1 -f {files} --top {top}
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so a job runs in
 # the real folder with its inputs one folder below.
