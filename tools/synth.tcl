@@ -1,6 +1,6 @@
 lassign $argv top sources sdc netlist reports
 set options [lrange $argv 5 end]
-set_thread_count $::env(THREADS)
+set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # Slow corner, RVT first because the first file sets the units (ps, fF). Partition views and

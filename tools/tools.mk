@@ -4,6 +4,9 @@ LAYOUT_TOOL ?= laypnr
 SIMULATOR ?= poppy
 EQUIV_TOOL ?= eqcheck
 THREADS ?= 4
+# Synthesis and layout results depend on the thread count, so both are pinned.
+SYNTH_THREADS := 5
+LAYOUT_THREADS := 5
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -21,7 +24,7 @@ MACRO_LIBERTY := $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeregfile_128x64.lib
 STD_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEF := $(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 LEF_FILES := $(STD_LEF) $(MACRO_LEF)
-export THREADS STD_LIBERTY MACRO_LIBERTY LEF_FILES
+export THREADS SYNTH_THREADS STD_LIBERTY MACRO_LIBERTY LEF_FILES
 
 # SYNTHESIS
 # $(call synthesize,TOP,SOURCES_LIST,SDC,NETLIST,REPORT_DIR,OPTIONS)
@@ -35,7 +38,7 @@ count_cells = awk -v level=$(2) -f tools/cells.awk $(1) > $(3) || { cat $(3); fa
 
 # LAYOUT
 # $(call LAYOUT_TOOL_RUN,SCRIPT,LOG), with the flow's variables in the environment.
-LAYOUT_TOOL_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+LAYOUT_TOOL_RUN = $(LAYOUT_TOOL) -threads $(or $(LAYOUT_THREADS),$(THREADS)) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -30 $(2); false; }
 
 # Hook files that bring the layout tool's own commands into the flow's stages.
