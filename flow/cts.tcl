@@ -64,7 +64,9 @@ foreach entry $macro_clock_pins {
   dict lappend macro_pins_by_inst [[$iterm getInst] getName] $entry
 }
 set leaf_cache [dict create]
-set sram_leaf_master [[ord::get_db] findMaster $sram_clock_buffer_cell]
+if {[dict size $macro_pins_by_inst] > 0} {
+  set sram_leaf_master [[ord::get_db] findMaster $sram_clock_buffer_cell]
+}
 dict for {inst_name entries} $macro_pins_by_inst {
   set inst [$block findInst $inst_name]
   set net_name [lindex $entries 0 1]

@@ -3,7 +3,7 @@
 FLOW_PARTITION_LEVELS := rrd_redirector rrd_ordering
 FLOW_TOP_LEVEL := queich_rrd
 FLOW_LEVELS := $(FLOW_PARTITION_LEVELS) $(FLOW_TOP_LEVEL)
-FLOW_THREADS ?= $(or $(THREADS),4)
+FLOW_THREADS = $(LAYOUT_THREADS)
 LAYOUT_DIR ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_VIEWER ?= openroad

@@ -98,7 +98,10 @@ def main():
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}")
 
 
