@@ -66,6 +66,166 @@ equiv-bad: equiv
 	sed -i '0,/AND2x2_ASAP7_75t_R/s//OR2x2_ASAP7_75t_R/' $(EQUIV_DIR)_bad/in/net.v
 	$(call equiv_expect_difference,$(EQUIV_DIR)_bad)
 
+# NETLIST CHECKS
+# Scan flush and four-state run on each level's final netlist. The top links in the partitions'
+# netlists, so its chains run through every level.
+FINAL_NETLIST_rrd_redirector ?= build/rrd_redirector/6_final.v
+FINAL_NETLIST_rrd_ordering ?= build/rrd_ordering/6_final.v
+FINAL_NETLIST_queich_rrd ?= build/queich_rrd/6_final.v
+final_links = $(if $(filter queich_rrd,$(1)),$(foreach p,$(PARTITIONS),--link $(FINAL_NETLIST_$(p))))
+
+define netlist_checks
+scan-flush-$(1):
+	python3 scripts/scan_flush.py --netlist $$(FINAL_NETLIST_$(1)) $$(call final_links,$(1)) \
+	  --design $(call design_json,$(1)) --out build/scan/$(1) --simulate '$$(netlist_simulation)'
+
+xstate-$(1):
+	python3 scripts/xstate_check.py --level $(1) --netlist $$(FINAL_NETLIST_$(1)) $$(call final_links,$(1)) \
+	  --design $(call design_json,$(1)) --out build/xstate/$(1) --simulate '$$(netlist_simulation)'
+
+.PHONY: scan-flush-$(1) xstate-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call netlist_checks,$(level))))
+
+scan-flush: $(foreach level,$(LEVELS),scan-flush-$(level))
+xstate: $(foreach level,$(LEVELS),xstate-$(level))
+
+# Faults put into the redirector's netlist, listed with the outcome each must give.
+scan-flush-bad:
+	python3 scripts/scan_mutate.py --cases tests/cases/scan_bad.txt --netlist $(FINAL_NETLIST_rrd_redirector) \
+	  --out build/scan/bad -- python3 scripts/scan_flush.py --netlist {netlist} --design designs/rrd_redirector.json \
+	  --out {out} --simulate '$(netlist_simulation)'
+
+xstate-bad:
+	python3 scripts/scan_mutate.py --cases tests/cases/xstate_bad.txt --netlist $(FINAL_NETLIST_rrd_redirector) \
+	  --out build/xstate/bad -- python3 scripts/xstate_check.py --level rrd_redirector --netlist {netlist} \
+	  --design designs/rrd_redirector.json --out {out} --simulate '$(netlist_simulation)'
+
+# Placed netlists with the scan outputs kept, for running the checks before the final ones exist:
+# make scan-flush PLACED_CHECK=1
+build/scan/%.placed.v: build/%/3_detail_place.def scripts/scan_placed_netlist.tcl
+	mkdir -p build/scan
+	export PLATFORM_DIR=$(ASAP7) PLACED_DEF=$(abspath $<) NETLIST=$(abspath $@) DROP_PORTS= \
+	  PARTITION_LEFS="$(if $(filter queich_rrd,$*),$(foreach p,$(PARTITIONS),$(abspath build/$(p)/$(p).lef)))" \
+	  PLACED_NETLIST_SCRIPT=$(abspath scripts/placed_netlist.tcl); \
+	  $(call LAYOUT_TOOL_RUN,$(abspath scripts/scan_placed_netlist.tcl),$(abspath build/scan/$*.netlist.log))
+
+ifdef PLACED_CHECK
+$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) := build/scan/$(level).placed.v))
+$(foreach level,$(LEVELS),$(eval scan-flush-$(level) xstate-$(level): $(foreach l,$(LEVELS),build/scan/$(l).placed.v)))
+scan-flush-bad xstate-bad: build/scan/rrd_redirector.placed.v
+endif
+
+.PHONY: scan-flush xstate scan-flush-bad xstate-bad
+
+# LAYOUT CHECKS
+# Targets that sign-off does not measure, on the final layout. LAYOUT_CHECK_STAGE=3_detail_place
+# and CLOCK_PARASITICS=estimate run them on an earlier stage. ASAP7 has one RC set, so the flow
+# writes one SPEF for every corner; CLOCK_SPEF_<level> can name another, with % for the corner.
+LAYOUT_CHECK_DIR := $(LAYOUT_DIR)/layout_checks
+LAYOUT_CHECK_STAGE ?= 6_final
+CLOCK_PARASITICS ?= spef
+SIGNOFF_DIR ?= build/signoff
+layout_check_def = $(or $(LAYOUT_CHECK_DEF_$(1)),$(LAYOUT_DIR)/$(1)/$(LAYOUT_CHECK_STAGE).def)
+clock_odb = $(or $(CLOCK_ODB_$(1)),$(LAYOUT_DIR)/$(1)/$(LAYOUT_CHECK_STAGE).odb)
+clock_spef = $(or $(CLOCK_SPEF_$(1)),$(LAYOUT_DIR)/$(1)/$(LAYOUT_CHECK_STAGE).spef)
+
+define layout_check_level
+check-layout-$(1): $(call layout_check_def,$(1)) $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_DIR)/$(p)/$(p).lef) \
+  scripts/check_layout.py scripts/check_floorplan.py
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	python3 scripts/check_layout.py --settings flow/settings/$(1).tcl --def $(call layout_check_def,$(1)) --platform $(PLATFORM_DIR) \
+	  $(foreach p,$(call flow_partitions,$(1)),--lef $(LAYOUT_DIR)/$(p)/$(p).lef) > $(LAYOUT_CHECK_DIR)/$(1).txt; \
+	  status=$$$$?; cat $(LAYOUT_CHECK_DIR)/$(1).txt; exit $$$$status
+
+# One corner a session. The top's table adds each partition's own insertion from the partition's table.
+$(LAYOUT_CHECK_DIR)/$(1)/clock_tree_%.txt: $(call clock_odb,$(1)) $(if $(filter estimate,$(CLOCK_PARASITICS)),,$(call clock_spef,$(1))) \
+  scripts/clock_tree_report.tcl flow/load.tcl \
+  $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_CHECK_DIR)/$(p)/clock_tree_%.txt)
+	mkdir -p $$(@D)
+	$(call flow_env,$(1)) FLOW_INPUT=$(abspath $(call clock_odb,$(1))) FLOW_CORNER=$$* FLOW_CLOCK_TREE=1 \
+	  FLOW_SDC=$(abspath constraints/$(1).func.sdc) \
+	  CLOCK_SPEF=$(if $(filter estimate,$(CLOCK_PARASITICS)),estimate,$(subst %,$$*,$(abspath $(call clock_spef,$(1))))) \
+	  CLOCK_TABLE_DIR=$(abspath $(LAYOUT_CHECK_DIR)); \
+	  $$(call LAYOUT_TOOL_RUN,$(abspath scripts/clock_tree_report.tcl),$$(@D)/clock_tree_$$*.log)
+
+clock-report-$(1): $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_CHECK_DIR)/$(1)/clock_tree_$(corner).txt)
+	cat $$^
+
+.PHONY: check-layout-$(1) clock-report-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_check_level,$(level))))
+
+check-layout: $(foreach level,$(LEVELS),check-layout-$(level))
+clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
+
+# The top's static IR drop and the worst partition's must add up to at most 3% on each rail.
+check-ir: $(SIGNOFF_DIR)/queich_rrd/report.json $(foreach p,$(PARTITIONS),$(SIGNOFF_DIR)/$(p)/report.json) scripts/check_ir_budget.py
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	python3 scripts/check_ir_budget.py --top $(SIGNOFF_DIR)/queich_rrd/report.json \
+	  $(foreach p,$(PARTITIONS),--partition $(SIGNOFF_DIR)/$(p)/report.json) > $(LAYOUT_CHECK_DIR)/ir_budget.txt; \
+	  status=$$?; cat $(LAYOUT_CHECK_DIR)/ir_budget.txt; exit $$status
+
+# A redirector with 17% utilization, SLVT cells at 40% and a settings file at 60%; a top with an
+# 11.1 um channel and a 12.9 um strip to the core edge; an IR budget over by its redirector and
+# one without an IR section. Each must fail, on exactly these findings.
+check-layout-bad:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	python3 scripts/check_layout.py --settings tests/cases/layout_bad/rrd_redirector.tcl --def tests/cases/layout_bad/rrd_redirector.def \
+	  --platform $(PLATFORM_DIR) > $(LAYOUT_CHECK_DIR)/bad_partition.txt; test $$? -eq 1
+	grep -q 'settings: utilization 0.60, target 0.56' $(LAYOUT_CHECK_DIR)/bad_partition.txt
+	grep -q 'utilization 17.1% outside 53 to 70%' $(LAYOUT_CHECK_DIR)/bad_partition.txt
+	grep -q 'SLVT share 40.0% over 25%' $(LAYOUT_CHECK_DIR)/bad_partition.txt
+	python3 scripts/check_layout.py --settings flow/settings/queich_rrd.tcl --def tests/cases/layout_bad/queich_rrd.def \
+	  --lef tests/cases/layout_bad/partitions.lef --platform $(PLATFORM_DIR) > $(LAYOUT_CHECK_DIR)/bad_top.txt; test $$? -eq 1
+	grep -q 'channel between u_redirector_1 and u_redirector_2 is 11.136 um' $(LAYOUT_CHECK_DIR)/bad_top.txt
+	grep -q 'channel from u_redirector_0 to the west core edge is 12.920 um' $(LAYOUT_CHECK_DIR)/bad_top.txt
+	test $$(grep -c '^FAIL' $(LAYOUT_CHECK_DIR)/bad_top.txt) -eq 3
+	python3 scripts/check_ir_budget.py --top tests/cases/layout_ir/queich_rrd.json --partition tests/cases/layout_ir/rrd_redirector.json \
+	  --partition tests/cases/layout_ir/rrd_ordering.json > $(LAYOUT_CHECK_DIR)/bad_ir.txt; test $$? -eq 1
+	grep -q 'VDD: top 2.410% and tests/cases/layout_ir/rrd_redirector.json 0.720% add up to 3.130%' $(LAYOUT_CHECK_DIR)/bad_ir.txt
+	! grep -q '^FAIL VSS' $(LAYOUT_CHECK_DIR)/bad_ir.txt
+	python3 scripts/check_ir_budget.py --top tests/cases/layout_ir/queich_rrd.json --partition tests/cases/layout_ir/rrd_redirector.json \
+	  --partition tests/cases/layout_ir/rrd_ordering_no_ir.json > $(LAYOUT_CHECK_DIR)/bad_ir_missing.txt; test $$? -eq 2
+	grep -q 'rrd_ordering_no_ir.json has no ir section' $(LAYOUT_CHECK_DIR)/bad_ir_missing.txt
+
+# The placed redirector has no clock tree yet, so the report must refuse it.
+clock-report-bad: $(LAYOUT_DIR)/rrd_redirector/3_detail_place.odb
+	mkdir -p $(LAYOUT_CHECK_DIR)/clock_bad
+	! ( $(call flow_env,rrd_redirector) FLOW_INPUT=$(abspath $<) FLOW_CORNER=slow FLOW_SDC=$(abspath constraints/rrd_redirector.func.sdc) \
+	  CLOCK_SPEF=estimate CLOCK_TABLE_DIR=$(abspath $(LAYOUT_CHECK_DIR)/clock_bad); \
+	  $(call LAYOUT_TOOL_RUN,$(abspath scripts/clock_tree_report.tcl),$(LAYOUT_CHECK_DIR)/clock_bad/report.log) ) > /dev/null
+	grep -q 'clock clk has no built tree' $(LAYOUT_CHECK_DIR)/clock_bad/report.log
+
+.PHONY: check-layout clock-report check-ir check-layout-bad clock-report-bad
+
+# FLAT TIMING
+# The whole tile from every level's final netlist and extracted parasitics, as sign-off wrote
+# them, in both modes at the slow and fast corners, one session each.
+FLAT_DIR := $(LAYOUT_DIR)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_INSTANCES := u_redirector_0:rrd_redirector u_redirector_1:rrd_redirector u_redirector_2:rrd_redirector \
+  u_redirector_3:rrd_redirector u_ordering:rrd_ordering
+flat_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+flat_netlists = $(foreach level,$(PARTITIONS) queich_rrd,$(SIGNOFF_DIR)/$(level)/layout/final.v)
+flat_spefs = $(foreach level,$(PARTITIONS) queich_rrd,$(SIGNOFF_DIR)/$(level)/parasitics/$(call flat_code,$(1)).spef)
+
+define flat_run
+$(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl constraints/queich_rrd.$(1).sdc $(flat_netlists) $(call flat_spefs,$(2))
+	mkdir -p $(FLAT_DIR)
+	export FLAT_TOP=queich_rrd FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath constraints/queich_rrd.$(1).sdc) \
+	  FLAT_NETLISTS="$(abspath $(flat_netlists))" \
+	  FLAT_TOP_SPEF=$(abspath $(SIGNOFF_DIR)/queich_rrd/parasitics/$(call flat_code,$(2)).spef) \
+	  FLAT_INSTANCE_SPEF="$(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) $(abspath $(SIGNOFF_DIR)/$(word 2,$(subst :, ,$(pair)))/parasitics/$(call flat_code,$(2)).spef))" \
+	  FLAT_REPORT=$(abspath $(FLAT_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS); \
+	  $$(call LAYOUT_TOOL_RUN,$(abspath scripts/flat_timing.tcl),$(FLAT_DIR)/$(1)_$(2).log)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner)_summary.txt))
+	@cat $^
+
 # SIGN-OFF
 early-rrd_redirector: build/rrd_redirector/3_detail_place.odb
 	signoff run signoff/rrd_redirector.toml --early build/rrd_redirector/3_detail_place.def
@@ -98,5 +258,5 @@ ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector
 
 .DEFAULT_GOAL := synth
 
-.PHONY: synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))
