@@ -238,7 +238,30 @@ early-queich_rrd: build/queich_rrd/synth.v
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-$(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level).toml --only lock,design,bench,mutants))
+$(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(level).bench))
+
+# A whole run at each level, the partitions first, since the top's run reads theirs. Each run
+# leaves its verdict in LEVEL.status, and make signoff goes on to the project's own checks
+# whatever it was, then fails if anything did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+define signoff_level
+signoff-$(1): $(LAYOUT_DIR)/$(1)/$(1).gds $(if $(filter queich_rrd,$(1)),signoff/queich_rrd.power.toml)
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_DIR)/$(1).status
+	tail -1 $(SIGNOFF_DIR)/$(1).log
+	test "$$$$(cat $(SIGNOFF_DIR)/$(1).status)" = 0
+.PHONY: signoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+# The top's supply feed points follow its routed grid; the generated file is committed.
+signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $< --out $@
+
+SIGNOFF_STEPS := signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
+  check-layout clock-report check-ir scan-flush xstate flat-timing
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
@@ -258,5 +281,5 @@ ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector
 
 .DEFAULT_GOAL := synth
 
-.PHONY: flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: signoff flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))

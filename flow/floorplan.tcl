@@ -41,7 +41,8 @@ if {[info exists partition_row]} {
   lassign [master_size $above_block] above_width above_height
   set count [llength $row_blocks]
   set die_width [snap_up [expr {$count * $row_width + ($count - 1) * $channel + 2 * $die_margin}] $x_grid]
-  set die_height [snap_up [expr {2 * $die_margin + $row_block_height + $channel + $above_height}] $y_grid]
+  set north_margin [expr {[info exists die_margin_north] ? $die_margin_north : $die_margin}]
+  set die_height [snap_up [expr {$die_margin + $north_margin + $row_block_height + $channel + $above_height}] $y_grid]
   puts [format "Outline %s: %d x %s %.3f x %.3f in a row, %s %.3f x %.3f above, %.1f um channels, %.1f um margins" \
     $level $count $partition_row $row_width $row_block_height $partition_above $above_width $above_height $channel $die_margin]
 } else {

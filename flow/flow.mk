@@ -81,9 +81,14 @@ $(foreach corner,typical fast,$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib): $(LAYOUT_D
 abstract-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call flow_views,$(1))
 
 $(IMAGE_DIR)/$(1)_placed.png: $(LAYOUT_DIR)/$(1)/3_detail_place.odb $(call stamp,flow/image.tcl)
-	$(call flow_env,$(1)) FLOW_IMAGE=$(abspath $(LAYOUT_DIR)/$(1))/placed_full.png QT_QPA_PLATFORM=offscreen; \
+	$(call flow_env,$(1)) FLOW_IMAGE=$(abspath $(LAYOUT_DIR)/$(1))/placed_full.png FLOW_IMAGE_STAGE=3_detail_place QT_QPA_PLATFORM=offscreen; \
 	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(abspath flow/image.tcl) > $(LAYOUT_DIR)/$(1)/logs/image.log 2>&1
 	$(IMAGE_SCALER) $(LAYOUT_DIR)/$(1)/placed_full.png -resize 640x -colors 64 $$@
+
+$(IMAGE_DIR)/$(1)_routed.png: $(LAYOUT_DIR)/$(1)/6_final.odb $(call stamp,flow/image.tcl)
+	$(call flow_env,$(1)) FLOW_IMAGE=$(abspath $(LAYOUT_DIR)/$(1))/routed_full.png FLOW_IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen; \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(abspath flow/image.tcl) > $(LAYOUT_DIR)/$(1)/logs/image_routed.log 2>&1
+	$(IMAGE_SCALER) $(LAYOUT_DIR)/$(1)/routed_full.png -resize 640x -colors 64 $$@
 
 floorplan-$(1): $(LAYOUT_DIR)/$(1)/1_floorplan.odb
 place-$(1): $(LAYOUT_DIR)/$(1)/3_detail_place.odb
@@ -100,7 +105,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
-layout-images: $(foreach level,$(FLOW_LEVELS),$(IMAGE_DIR)/$(level)_placed.png)
+layout-images: $(foreach level,$(FLOW_LEVELS),$(IMAGE_DIR)/$(level)_placed.png $(IMAGE_DIR)/$(level)_routed.png)
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 
 # A redirector with its west macro turned outward, a command pin on the north edge and one

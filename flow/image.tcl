@@ -6,7 +6,7 @@ foreach file [glob $platform/lef/fakeregfile_*.lef] { read_lef $file }
 foreach partition [split $::env(FLOW_PARTITIONS)] {
   read_lef $::env(FLOW_ROOT)/$partition/$partition.lef
 }
-read_def $::env(FLOW_RESULTS)/3_detail_place.def
+read_def $::env(FLOW_RESULTS)/$::env(FLOW_IMAGE_STAGE).def
 
 # PICTURE
 # The viewer leaves out cells under about a pixel, so the picture is drawn at 0.15 um a pixel

@@ -39,4 +39,5 @@ set loose [lmap name $port_names {expr {$name in $placed_ports ? [continue] : $n
 if {[llength $loose] > 0} {
   error "ports of $level with no interface side: [lrange $loose 0 9]"
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$pin_exclusions
+set pin_spacing [expr {[info exists pin_min_distance] ? [list -min_distance $pin_min_distance] : {}}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$pin_exclusions {*}$pin_spacing

@@ -58,13 +58,27 @@ read_spef [input_file [required FLAT_TOP_SPEF]]
 foreach {instance spef} [required FLAT_INSTANCE_SPEF] {
   read_spef -path $instance [input_file $spef]
 }
-tee -variable parasitics_check {report_parasitic_annotation}
-puts $parasitics_check
-if {![regexp {unannotated[^0-9]*(\d+)} $parasitics_check -> unannotated]} {
+tee -variable parasitics_check {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)\nFound \d+ partially} $parasitics_check -> listed pin_lines]} {
   error "flat timing: the parasitics report could not be read"
 }
-if {$unannotated > 0} {
-  error "flat timing: $unannotated nets without parasitics"
+# Outputs that drive nothing (unused SRAM data bits, spare adder carries) have no wire to annotate.
+set unannotated {}
+foreach name [split [string trim $pin_lines] "\n"] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {[llength $pin] == 0} {
+    error "flat timing: unannotated driver [string trim $name] not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    lappend unannotated [string trim $name]
+  }
+}
+puts "Unannotated drivers: $listed listed, [llength $unannotated] with loads"
+if {[llength $unannotated] > 0} {
+  error "flat timing: [llength $unannotated] loaded nets without parasitics, such as [lindex $unannotated 0]"
 }
 
 # PATHS

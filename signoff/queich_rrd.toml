@@ -1,4 +1,4 @@
-include = "signoff/queich_rrd.limits.toml"
+include = ["signoff/queich_rrd.limits.toml", "signoff/queich_rrd.power.toml"]
 design = "design.json"
 
 [files]
@@ -95,3 +95,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops, chained and the clock gates' test pins tied to scan_en after synthesis"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rrd_csr"
+text = ["if (!ack_synced) begin"]
+reason = "No input keeps RESYNC with ack_synced high. RESYNC is entered only through crossing_rst_n, which also clears both stages of u_ack_sync, so ack_synced is 0 in the first cycle after that reset and the state leaves at once."

@@ -11,6 +11,9 @@ set partition_row rrd_redirector      ;# along the south edge, west to east by i
 set partition_above rrd_ordering      ;# centred above the row
 set channel 8.0                       ;# between partitions, at most 10
 set die_margin 4.0                    ;# die edge to the partitions
+# The ordering partition closes M2 to M6 across the middle, so the front end's east-west wires
+# share the channel under it with the strip above it. The strip is widened for them.
+set die_margin_north 13.0
 set partition_keepout 0.54
 
 # TAPS
@@ -60,6 +63,8 @@ set setup_margin 10
 set hold_margin 5
 
 # ROUTING
-set route_adjustments {M2 0.5 M3 0.35}
-set route_adjustment_default 0.2
+# Over the partitions only M7 is open, so every east-west wire of the front end runs in the
+# channel under the ordering partition or in the margins, which need their full capacity.
+set route_adjustments {M2 0.2}
+set route_adjustment_default 0.05
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -26,6 +26,7 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set pins_north {clk rst_n scan_en scan_in* scan_out* req_* refresh_due cfg_* done_* unknown_tag}
 set pins_south {cmd_* cpl_*}
+set pin_min_distance 1.0              ;# spreads the north pins, which crowded the top's channel corner
 
 # POWER
 set power_script power_partition.tcl

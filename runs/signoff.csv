@@ -1,0 +1,33 @@
+name,figure,value
+rrd_ordering,bench_cycles,10987
+rrd_ordering,bench_pass_latency_cycles,6
+rrd_ordering,bench_releases_per_kcycle,1907
+rrd_ordering,bench_requests_per_kcycle,1950
+rrd_ordering,cell_area_um2,8823.64
+rrd_ordering,core_area_um2,15532.7
+rrd_ordering,die_area_um2,16107.5
+rrd_ordering,excepted_endpoints,0
+rrd_ordering,exceptions,2
+rrd_ordering,hold_slack_ns,0.014987
+rrd_ordering,period_ns,1.176
+rrd_ordering,power_mw,42.7967
+rrd_ordering,setup_slack_ns,0.059702
+rrd_ordering,synth_cells,53884
+rrd_ordering,timed_endpoints,40004
+rrd_ordering,wire_length_um,587125
+rrd_redirector,bench_cycles,10987
+rrd_redirector,bench_pass_latency_cycles,6
+rrd_redirector,bench_releases_per_kcycle,1907
+rrd_redirector,bench_requests_per_kcycle,1950
+rrd_redirector,cell_area_um2,2517.13
+rrd_redirector,core_area_um2,5531.54
+rrd_redirector,die_area_um2,5878.66
+rrd_redirector,excepted_endpoints,0
+rrd_redirector,exceptions,2
+rrd_redirector,hold_slack_ns,0.010734
+rrd_redirector,period_ns,1.176
+rrd_redirector,power_mw,29.7829
+rrd_redirector,setup_slack_ns,0.058531
+rrd_redirector,synth_cells,15925
+rrd_redirector,timed_endpoints,11098
+rrd_redirector,wire_length_um,120945
