@@ -147,11 +147,99 @@
     $display("FIGURE pass_latency_cycles %0d", pass_latency);
   endtask
 
+  // TAG SRAM PICKS
+  // The tag of each command, by its wbuf, which make_request numbers.
+  logic [8:0] wbuf_tag [512];
+  logic       wbuf_seen [512];
+
+  always @(posedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      if (rst_n === 1'b1 && cmd_valid[lane] === 1'b1 && cmd_refresh[lane] === 1'b0) begin
+        wbuf_tag[cmd_wbuf[9*lane +: 9]] = cmd_tag[9*lane +: 9];
+        wbuf_seen[cmd_wbuf[9*lane +: 9]] = 1'b1;
+      end
+
+  function automatic logic [3:0] lowest_bit(input logic [3:0] request);
+    for (int k = 0; k < 4; k++)
+      if (request[k]) return 4'b0001 << k;
+    return 4'b0000;
+  endfunction
+
+  // Lowest candidate after the SRAM taken last, else the lowest candidate.
+  function automatic logic [3:0] rotating_pick(input logic [3:0] request, input logic [3:0] above);
+    return (request & above) != 0 ? lowest_bit(request & above) : lowest_bit(request);
+  endfunction
+
+  function automatic int sram_of(input logic [3:0] pick);
+    for (int k = 0; k < 4; k++)
+      if (pick[k]) return k;
+    return -1;
+  endfunction
+
+  // With requests spaced out every free-tag buffer holds a tag, so the SRAM of each
+  // tag follows from the rotating start and the last-SRAM table alone, both known
+  // from rst_n on.
+  task automatic test_tag_pick();
+    logic [3:0]  above;
+    logic [1:0]  last_sram [256];
+    logic [3:0]  pick [2];
+    logic [3:0]  exclude;
+    logic [8:0]  wbuf [2];
+    logic [63:0] word [2];
+    int          id [2];
+    int          count;
+    int          waited;
+    phase("Tag SRAM of single requests and pairs from rst_n on");
+    set_delays(2, 6);
+    pulse_reset(1'b1, 1'b0);
+    wait_ready();
+    wait_cycles(20);
+    above = 4'hF;
+    foreach (last_sram[i]) last_sram[i] = 2'd0;
+    for (int step = 0; step < 200; step++) begin
+      count = 1 + int'($urandom_range(1));
+      id[0] = int'($urandom_range(5));
+      id[1] = $urandom_range(3) == 0 ? id[0] : int'($urandom_range(5));
+      for (int k = 0; k < count; k++) begin
+        wbuf[k] = wbuf_counter;
+        wbuf_seen[wbuf[k]] = 1'b0;
+        word[k] = make_request(int'($urandom_range(3)), int'($urandom_range(15)), int'($urandom_range(65535)),
+                               int'($urandom_range(31)), $urandom_range(1) == 1, id[k]);
+      end
+      for (int k = 0; k < count; k++) send(k, word[k]);
+
+      // Model of the two picks
+      pick[0] = rotating_pick(4'hF & ~(4'b0001 << last_sram[id[0]]), above);
+      if (count == 2) begin
+        exclude = id[1] != id[0] ? 4'b0001 << last_sram[id[1]] : 4'b0000;
+        pick[1] = rotating_pick(4'hF & ~exclude & ~pick[0], above);
+      end
+      above = 4'h0;
+      for (int k = 0; k < 4; k++) above[k] = (pick[count - 1] & ((4'b0001 << k) - 4'b0001)) != 0;
+      for (int k = 0; k < count; k++) last_sram[id[k]] = 2'(sram_of(pick[k]));
+
+      waited = 0;
+      while (!(wbuf_seen[wbuf[0]] && (count == 1 || wbuf_seen[wbuf[1]])) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      for (int k = 0; k < count; k++)
+        if (!wbuf_seen[wbuf[k]])
+          fail($sformatf("tag pick step %0d: request %0d of id %0d never reached its lane", step, k, id[k]));
+        else if (int'(wbuf_tag[wbuf[k]][8:7]) != sram_of(pick[k]))
+          fail($sformatf("tag pick step %0d: request %0d of %0d, id %0d, got tag %0d of SRAM %0d, expected SRAM %0d", step,
+                         k, count, id[k], wbuf_tag[wbuf[k]], wbuf_tag[wbuf[k]][8:7], sram_of(pick[k])));
+      wait_cycles(4);
+    end
+    wait_drained();
+  endtask
+
   // PER-ID ORDER
   task automatic test_order();
     int backpressure_before;
     refresh_check_on = 1'b0;
     commit_masks(random_masks());
+    test_tag_pick();
 
     // Two IDs whose links and tails meet in the tag SRAMs, releases as fast as allocations
     phase("Two IDs whose links and tails meet in the tag SRAMs, releases as fast as allocations");
@@ -269,6 +357,103 @@
       send(1, make_request(lane, refreshed, row, column, 1'b0, 22));
       wait_drained();
     end
+
+    test_drain_hit_sweep();
+  endtask
+
+  // Waits until every lane holds a number of commands at its scheduler and all
+  // accepted requests have reached their lanes.
+  task automatic wait_all_lanes(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (driver0.depth() > 0 || driver1.depth() > 0 || commanded < accepted
+           || scheduler_depth[0] != count || scheduler_depth[1] != count
+           || scheduler_depth[2] != count || scheduler_depth[3] != count) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: lanes hold %0d %0d %0d %0d commands, %0d expected", what, scheduler_depth[0],
+                       scheduler_depth[1], scheduler_depth[2], scheduler_depth[3], count));
+        break;
+      end
+    end
+  endtask
+
+  // DRAIN HITS AT EVERY WINDOW INDEX
+  // On every lane at once, held reads to a filler bank take the lowest window entries
+  // and a held write X takes the next. A read and a write of X's address, and a read of
+  // another row, are deferred behind it. Once X completes the read drains into X's entry
+  // and the write, drained in the next cycle, must hit it and rewind, or both are in
+  // flight together. More reads of the bank reach the check around the rewind, at a
+  // delay that steps with the index, so in some steps one is deferred in the rewind's
+  // cycle. The second pass repeats every step with bank, row and column inverted.
+  task automatic test_drain_hit_sweep();
+    localparam int STEPS = WINDOW_DEPTH - 1;
+    logic [3:0]  filler_bank [4];
+    logic [15:0] filler_row [4];
+    logic [3:0]  bank [STEPS][4];
+    logic [15:0] row [STEPS][4];
+    logic [4:0]  column [STEPS][4];
+    refresh_check_on = 1'b0;
+    load_refresh_config(0, 16, 8);
+    set_delays(6, 10);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler_bank[lane] = 4'($urandom);
+      filler_row[lane] = 16'($urandom);
+      for (int index = 0; index < STEPS; index++) begin
+        bank[index][lane] = filler_bank[lane] + 4'd1 + 4'(index % 15);
+        row[index][lane] = 16'($urandom);
+        column[index][lane] = 5'($urandom);
+      end
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      phase($sformatf("Drained write against a read in flight at each window index of every lane, pass %0d", pass));
+      if (pass == 1)
+        for (int lane = 0; lane < 4; lane++) begin
+          filler_bank[lane] = ~filler_bank[lane];
+          for (int index = 0; index < STEPS; index++) begin
+            bank[index][lane] = ~bank[index][lane];
+            row[index][lane] = ~row[index][lane];
+            column[index][lane] = ~column[index][lane];
+          end
+        end
+      for (int lane = 0; lane < 4; lane++) hold_banks[lane] = 16'h1 << filler_bank[lane];
+
+      for (int index = 0; index < STEPS; index++) begin
+        if (index > 0)
+          for (int lane = 0; lane < 4; lane++)
+            send(lane % 2, make_request(lane, filler_bank[lane], filler_row[lane] + 16'(index), index % 32, 1'b0,
+                                        130 + lane));
+        wait_all_lanes(index, $sformatf("fillers of step %0d", index));
+
+        for (int lane = 0; lane < 4; lane++) begin
+          hold_row[lane] = row[index][lane];
+          hold_enable[lane] = 1'b1;
+          send(lane % 2, make_request(lane, bank[index][lane], row[index][lane], column[index][lane], 1'b1, 134 + lane));
+        end
+        wait_all_lanes(index + 1, $sformatf("held write of step %0d", index));
+
+        for (int lane = 0; lane < 4; lane++) begin
+          send(lane % 2, make_request(lane, bank[index][lane], row[index][lane], column[index][lane], 1'b0, 134 + lane));
+          send(lane % 2, make_request(lane, bank[index][lane], row[index][lane], column[index][lane], 1'b1, 134 + lane));
+          send(lane % 2, make_request(lane, bank[index][lane], row[index][lane] + 16'd1, 0, 1'b0, 134 + lane));
+        end
+        wait_cycles(16);
+        for (int k = 0; k < 6; k++)
+          for (int lane = 0; lane < 4; lane++)
+            send(lane % 2, make_request(lane, bank[index][lane], row[index][lane] + 16'(k + 2), k, 1'b0, 134 + lane));
+        wait_cycles(2 + index % 8);
+        for (int lane = 0; lane < 4; lane++) hold_enable[lane] = 1'b0;
+        wait_all_lanes(index, $sformatf("drains of step %0d", index));
+        wait_cycles(4);
+      end
+
+      for (int lane = 0; lane < 4; lane++) hold_banks[lane] = 16'h0;
+      wait_drained();
+    end
+    set_delays(8, 40);
+    load_refresh_config(207, 136, 8);
+    refresh_check_on = 1'b1;
   endtask
 
   // REFRESH AND POSTPONEMENT
@@ -327,6 +512,25 @@
     if (scheduler_peak[0] < SCHEDULER_DEPTH)
       fail($sformatf("lane 0 never held a full window and a REFpb (peak %0d)", scheduler_peak[0]));
     set_delays(8, 40);
+
+    // An interval of 0 stops the timers. A change to an interval of 3 restarts them, and
+    // lane 0's first quarter, which rounds to 0, counts as one cycle. That interval is
+    // below the register's range and serves only this check, so the debt is not judged.
+    phase("Interval 0 keeps every lane from refreshing, a change to 3 starts all four");
+    refresh_check_on = 1'b0;
+    load_refresh_config(0, 24, 4);
+    for (int lane = 0; lane < 4; lane++) start_count[lane] = refresh_count[lane];
+    wait_cycles(1000);
+    for (int lane = 0; lane < 4; lane++)
+      if (refresh_count[lane] != start_count[lane])
+        fail($sformatf("lane %0d: %0d REFpb with an interval of 0", lane, refresh_count[lane] - start_count[lane]));
+    register_write(REG_REFRESH_INTERVAL, 32'd3);
+    wait_cycles(200);
+    for (int lane = 0; lane < 4; lane++)
+      if (refresh_count[lane] == start_count[lane])
+        fail($sformatf("lane %0d: no REFpb within 200 cycles of a change to an interval of 3", lane));
+    load_refresh_config(207, 136, 8);
+    refresh_check_on = 1'b1;
   endtask
 
   // FORCED REFRESH ORDER
@@ -589,6 +793,49 @@
     refresh_check_on = 1'b1;
   endtask
 
+  // Waits until no command has gone out for 200 cycles.
+  task automatic wait_stalled();
+    int quiet;
+    int waited;
+    int marker;
+    quiet = 0;
+    waited = 0;
+    marker = commanded;
+    while (quiet < 200 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (commanded != marker) begin
+        marker = commanded;
+        quiet = 0;
+      end else
+        quiet++;
+    end
+    if (quiet < 200) fail("commands still flowing after 20000 cycles, no stall");
+  endtask
+
+  // With the oldest request waiting for a tag and the lanes idle, every tag that is not on
+  // a lane must be in the SRAM of that request's ID's last tag. A free tag anywhere else
+  // would have been offered and taken.
+  task automatic check_free_tags(input string what);
+    int excluded;
+    int free_count;
+    logic [3:0] free_srams;
+    excluded = scoreboard.waiting_sram();
+    free_srams = '0;
+    free_count = 0;
+    for (int t = 0; t < 512; t++)
+      if (scoreboard.tag_request[t] < 0) begin
+        free_srams[t / 128] = 1'b1;
+        free_count++;
+      end
+    $display("BENCH %s stalled with %0d tags off the lanes, in SRAMs %b, the waiting request excluded from SRAM %0d",
+             what, free_count, free_srams, excluded);
+    if (excluded < 0) fail($sformatf("%s stalled with no request waiting", what));
+    else if ((free_srams & ~(4'b0001 << excluded)) != 0)
+      fail($sformatf("%s stalled with %0d tags off the lanes in SRAMs %b, while the waiting request may use any but SRAM %0d",
+                     what, free_count, free_srams, excluded));
+  endtask
+
   // FULL WINDOW, FULL BANK QUEUE, NO FREE TAG, UNKNOWN TAG
   task automatic test_limits();
     int backpressure_before;
@@ -672,6 +919,7 @@
       @(posedge clk);
       if (outstanding > peak) peak = outstanding;
     end
+    check_free_tags("the train of id 3");
     traffic_on = 1'b0;
     $display("BENCH outstanding peak %0d with one tag held", peak);
     if (peak < 512) fail($sformatf("tags never ran out, outstanding peak %0d", peak));
@@ -680,6 +928,32 @@
     hold_enable[2] = 1'b0;
     stop_traffic();
     wait_drained();
+
+    // A held train of ID 4 takes the tags from the bottom of each SRAM while lone requests
+    // of other IDs complete and release just above it, so every tag index is met as a lone
+    // head. The train stalls once no SRAM but that of its last tag has a free tag left.
+    // The second pass swaps the ports, and its stall also shows that every tag of the
+    // first train came back to the free supply.
+    for (int pass = 0; pass < 2; pass++) begin
+      phase($sformatf("Lone heads at every tag index above a held train, until the train stalls, pass %0d", pass));
+      held_row = 16'($urandom);
+      hold_row[2] = held_row;
+      hold_enable[2] = 1'b1;
+      send(pass, make_request(2, open_bank(2), held_row, 0, 1'b0, 4));
+      wait_cycles(20);
+      set_delays(2, 6);
+      for (int i = 0; i < 600; i++) begin
+        send(pass, make_request(i % 2, int'($urandom_range(15)), int'($urandom_range(65535)), int'($urandom_range(31)),
+                                i % 4 == 0, 4));
+        send(1 - pass, make_request(i % 3 == 2 ? 3 : i % 3, int'($urandom_range(15)), int'($urandom_range(65535)),
+                                    int'($urandom_range(31)), i % 5 == 0, 5 + i % 250));
+      end
+      wait_stalled();
+      check_free_tags("the train of id 4");
+      hold_enable[2] = 1'b0;
+      set_delays(8, 40);
+      wait_drained();
+    end
 
     // Unknown completion tags set their lane's STATUS bit
     phase("Unknown completion tags set their lane's STATUS bit");

@@ -47,6 +47,7 @@ module rrd_tb_scoreboard
   int         bank_queue   [64][$];
   int         id_queue     [256][$];
   int         tag_request  [512];
+  logic [1:0] id_last_sram [256];     // SRAM of the ID's last released tag, 0 after rst_n
   longint     lane_refresh_cycle [4];
   int         reset_cycles;
   int         next_request;
@@ -78,6 +79,7 @@ module rrd_tb_scoreboard
     for (int i = 0; i < 64; i++) bank_queue[i].delete();
     for (int i = 0; i < 256; i++) id_queue[i].delete();
     for (int i = 0; i < 512; i++) tag_request[i] = -1;
+    for (int i = 0; i < 256; i++) id_last_sram[i] = 2'd0;
     for (int i = 0; i < 4; i++) lane_refresh_cycle[i] = -1;
     outstanding = 0;
   endfunction
@@ -168,6 +170,11 @@ module rrd_tb_scoreboard
         end
     end else
       void'(id_queue[request[index].id].pop_front());
+    // Releases of one ID come in allocation order, so each must be from another SRAM than
+    // the one before it. The first after rst_n avoids SRAM 0, where the front end's table starts.
+    if (tag[8:7] == id_last_sram[request[index].id])
+      fail($sformatf("tag %0d of id %0d is in SRAM %0d, like the id's previous tag", tag, request[index].id, tag[8:7]));
+    id_last_sram[request[index].id] = tag[8:7];
     tag_request[tag] = -1;
     released++;
     outstanding--;
@@ -240,6 +247,28 @@ module rrd_tb_scoreboard
       if (id_queue[id].size() > 0)
         fail($sformatf("%0d requests of id %0d never released, the oldest %s", id_queue[id].size(), id,
                        describe(request[id_queue[id][0]])));
+  endfunction
+
+  // SRAM that the oldest request without a command may not take its tag from, which is the
+  // SRAM of its ID's youngest tag, live or released. -1 when every request has its command.
+  function automatic int waiting_sram();
+    int oldest;
+    int youngest;
+    int sram;
+    logic [7:0] id;
+    oldest = -1;
+    for (int slot = 0; slot < 64; slot++)
+      if (bank_queue[slot].size() > 0 && (oldest < 0 || bank_queue[slot][0] < oldest)) oldest = bank_queue[slot][0];
+    if (oldest < 0) return -1;
+    id = request[oldest].id;
+    sram = int'(id_last_sram[id]);
+    youngest = -1;
+    for (int t = 0; t < 512; t++)
+      if (tag_request[t] >= 0 && request[tag_request[t]].id == id && tag_request[t] > youngest) begin
+        youngest = tag_request[t];
+        sram = t / 128;
+      end
+    return sram;
   endfunction
 
   function automatic longint accept_cycle_of_tag(input logic [8:0] tag);
