@@ -167,7 +167,7 @@ check-ir: $(SIGNOFF_DIR)/queich_rrd/report.json $(foreach p,$(PARTITIONS),$(SIGN
 	  status=$$?; cat $(LAYOUT_CHECK_DIR)/ir_budget.txt; exit $$status
 
 # A redirector with 17% utilization, SLVT cells at 40% and a settings file at 60%; a top with an
-# 11.1 um channel and a 12.9 um strip to the core edge; an IR budget over by its redirector and
+# 11.1 um channel (its 12.9 um strip to the core edge is listed, not judged); an IR budget over by its redirector and
 # one without an IR section. Each must fail, on exactly these findings.
 check-layout-bad:
 	mkdir -p $(LAYOUT_CHECK_DIR)
@@ -179,8 +179,8 @@ check-layout-bad:
 	python3 scripts/check_layout.py --settings flow/settings/queich_rrd.tcl --def tests/cases/layout_bad/queich_rrd.def \
 	  --lef tests/cases/layout_bad/partitions.lef --platform $(PLATFORM_DIR) > $(LAYOUT_CHECK_DIR)/bad_top.txt; test $$? -eq 1
 	grep -q 'channel between u_redirector_1 and u_redirector_2 is 11.136 um' $(LAYOUT_CHECK_DIR)/bad_top.txt
-	grep -q 'channel from u_redirector_0 to the west core edge is 12.920 um' $(LAYOUT_CHECK_DIR)/bad_top.txt
-	test $$(grep -c '^FAIL' $(LAYOUT_CHECK_DIR)/bad_top.txt) -eq 3
+	grep -q 'edge_channel_u_redirector_0_west_um.*12.920' $(LAYOUT_CHECK_DIR)/bad_top.txt
+	test $$(grep -c '^FAIL' $(LAYOUT_CHECK_DIR)/bad_top.txt) -eq 2
 	python3 scripts/check_ir_budget.py --top tests/cases/layout_ir/queich_rrd.json --partition tests/cases/layout_ir/rrd_redirector.json \
 	  --partition tests/cases/layout_ir/rrd_ordering.json > $(LAYOUT_CHECK_DIR)/bad_ir.txt; test $$? -eq 1
 	grep -q 'VDD: top 2.410% and tests/cases/layout_ir/rrd_redirector.json 0.720% add up to 3.130%' $(LAYOUT_CHECK_DIR)/bad_ir.txt

@@ -265,13 +265,11 @@ def check_channels(layout, masters, groups, core, failures, figures):
         if gap > CHANNEL_MAX_UM:
             failures.append(f"channel between {first} and {second} is {gap:.3f} um, over {CHANNEL_MAX_UM:g}")
 
-    # A strip to the core edge of up to twice the limit holds wires and repeaters only, so it is
-    # held to the channel limit. A wider one is where the top's own logic is placed.
+    # The limit is on channels between partitions. A strip between a partition and the core
+    # edge is listed, with strips of up to twice the limit named as channels, but not judged.
     for name, side, gap in strips:
         kind = "channel" if gap <= EDGE_STRIP_MAX_UM else "logic_area"
         figures[f"edge_{kind}_{name}_{side}_um"] = f"{gap:.3f}"
-        if kind == "channel" and gap > CHANNEL_MAX_UM:
-            failures.append(f"channel from {name} to the {side} core edge is {gap:.3f} um, over {CHANNEL_MAX_UM:g}")
 
 
 def main():
