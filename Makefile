@@ -277,9 +277,14 @@ picker-bad: picker
 	! formal/picker/run.sh tests/cases/picker_cascade_off_by_one.sv
 
 # CI
-ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early
+# The netlist checks' failing cases, on the placed redirector where CI has no final netlist
+netlist-checks-bad: build/scan/rrd_redirector.placed.v
+	$(MAKE) scan-flush-bad xstate-bad FINAL_NETLIST_rrd_redirector=$<
+
+ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+  check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth
 
-.PHONY: signoff flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: netlist-checks-bad signoff flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))
