@@ -14,8 +14,31 @@ repeated 48 times, so we plan it dense.
 This document is the plan of record. The port and register behaviour that a testbench
 checks is in *Queich-RRD interface*, and the rules the tile puts on its neighbours are
 in *Queich-RRD integration rules*. The sizes below come from the first synthesis and
-the outlines are derived from them by the flow. The RTL is not frozen, so both will
-change until the RTL freeze fixes the outlines.
+the outlines are derived from them by the flow.
+
+The RTL is frozen at commit d9408ff, after the first full pass to GDS and sign-off at every
+level. The outlines below are fixed with it. A later RTL change needs a reason from a
+sign-off report, a review or a failing test, and is recorded in ``runs/``.
+
+.. list-table:: Frozen outlines (die, from 56% utilization in the partitions)
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um²)
+   * - ``rrd_redirector``
+     - 108.864
+     - 54.000
+     - 5,878.7
+   * - ``rrd_ordering``
+     - 177.552
+     - 90.720
+     - 16,107.5
+   * - ``queich_rrd``
+     - 467.856
+     - 170.640
+     - 79,835.0
 
 .. list-table:: Levels
    :header-rows: 1
@@ -28,7 +51,7 @@ change until the RTL freeze fixes the outlines.
    * - Top
      - ``queich_rrd``
      - 1
-     - 8,754 (1,814)
+     - 9,224 (2,000)
      - none of its own
    * - Redirector partition
      - ``rrd_redirector``
@@ -41,10 +64,8 @@ change until the RTL freeze fixes the outlines.
      - 53,746 (9,495)
      - 4 x ``fakeregfile_128x64`` (tag records)
 
-The partition figures are from ``make cells`` at commit 37e3d81. The top's figure is
-from its synthesis in ``make place`` at the same commit, which synthesizes the top
-again against the partitions' new views. Logic cells are the standard cells without
-buffers and tie cells.
+All figures are from ``make cells`` at commit d9408ff, the top's against the partitions'
+routed views. Logic cells are the standard cells without buffers and tie cells.
 
 The first plan had 23,000 cells per redirector and 18,000 for the ordering partition,
 and the ordering partition was later expected near 30,000. Both ordering figures were
@@ -985,7 +1006,7 @@ not a flop or a macro, so buffers, ties and clock gates count here. A
 width up to the 0.432 um site grid, where rows, sites and the M4 and M5 tracks repeat,
 and the core has a 1.08 um margin on every side.
 
-.. list-table:: Outlines (make place, commit 37e3d81, ``build/<level>/logs/1_floorplan.log``)
+.. list-table:: Outlines (make route, commit 423febf, ``build/<level>/logs/1_floorplan.log``)
    :header-rows: 1
 
    * - Level
@@ -1007,16 +1028,17 @@ and the core has a 1.08 um margin on every side.
      - 175.392 x 88.560 um (1.98:1)
      - 177.552 x 90.720 um
    * - Top
-     - 1,814, 6,959
-     - 1,321 um² and the five partitions
+     - 2,000, 7,184
+     - 1,417 um² and the five partitions
      - from the partitions
-     - 465.696 x 159.840 um
-     - 467.856 x 162.000 um
+     - 465.696 x 168.480 um
+     - 467.856 x 170.640 um
 
 The top is sized from its partitions. Four redirectors in a row with three 8 um channels
 and 4 um margins give 4 x 108.864 + 3 x 8 + 2 x 4 = 467.456 um, rounded up to
-467.856 um. The redirector row, an 8 um channel, the ordering partition and two 4 um
-margins give 4 + 54.000 + 8 + 90.720 + 4 = 160.720 um, rounded up to 162.000 um. The
+467.856 um. The redirector row, an 8 um channel, the ordering partition, a 4 um south
+margin and a 13 um north margin give 4 + 54.000 + 8 + 90.720 + 13 = 169.720 um, rounded up
+to 170.640 um. The
 partitions are then placed on the grid of their own outlines, so that their pins stay on
 the top's tracks, which moves the channels and margins slightly.
 
@@ -1034,17 +1056,20 @@ the top's tracks, which moves the channels and margins slightly.
    * - Channel under the ordering partition
      - 8.640 um
    * - Margins
-     - 3.888 um west and east, 4.320 um south and north
+     - 3.888 um west and east, 4.320 um south, 12.960 um north
 
 Channels stay within the specification's 10 um. The three channels between the
 redirectors carry wires and repeaters only, which soft blockages keep free of other
-logic. The channel under the ordering partition stays open, because it is the only way
-between the two halves of the front end. The top's own cells (1,321 um² after growth)
-fill 3.8% of the 34,815 um² outside the partitions. The white space follows from the
+logic. The channel under the ordering partition stays open, because with the strip above that
+partition it is the only way between the two halves of the front end. The top's own cells (1,417 um² after growth)
+fill 3.6% of the 38,838 um² outside the partitions. The white space follows from the
 redirector row setting the width and the ordering partition the height.
 
-These outlines follow the RTL as it stands. They will be fixed at the RTL freeze and
-until then change with every synthesis.
+These outlines are fixed at the RTL freeze. The top's north margin was widened to 13 um
+in the first full pass (die height 162.000 to 170.640 um), because the ordering partition closes
+M2 to M6 across the middle of the tile and the front end's east-west wires need the strip
+above it as well as the channel under it (``runs/2026-12-25_first_full_pass.rst``). That strip
+lies between a partition and the die edge and is not a channel between partitions.
 
 Macros and hold room
 --------------------

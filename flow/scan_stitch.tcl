@@ -150,36 +150,32 @@ proc remove_unloaded {net} {
 
 # STITCH
 # Each chain runs from scan_in[i] to scan_out[i]. At the top the RTL already joins the
-# partitions in order, so the top's run goes between scan_in[i] and the first partition.
-set first_partition ""
-if {[info exists partition_row]} {
-  set first_partition [lindex [blocks_of_master $partition_row] 0]
-}
+# partitions in order, from scan_in[i] through the redirectors to the ordering partition, so
+# the top's own run goes between the ordering partition's scan output and scan_out[i]. The
+# partitions' scan inputs then stay as synthesized, which the equivalence check compares.
 set index 0
 foreach chain $chains {
-  set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set input_net [port_net $scan_in]
-  if {$first_partition ne "" && $index < $scan_chains} {
-    set partition_pin [$first_partition findITerm "scan_in\[$index\]"]
-    $partition_pin disconnect
-  }
-  set previous $input_net
-  foreach inst $chain {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst]
-  }
-  if {$first_partition ne "" && $index < $scan_chains} {
-    $partition_pin connect $previous
+  if {[info exists partition_row] && $index < $scan_chains} {
+    set previous [$scan_out getNet]
+    if {$previous eq "NULL"} {
+      error "scan_out\[$index\] of $level is not driven by the partitions' chain"
+    }
+    $scan_out disconnect
   } else {
+    set previous [port_net [$block findBTerm "scan_in\[$index\]"]]
     # The RTL's constant output goes, with the tie cell and any buffers that synthesis put behind it.
     set tie_net [$scan_out getNet]
     if {$tie_net ne "NULL"} {
       $scan_out disconnect
       remove_unloaded $tie_net
     }
-    $scan_out connect $previous
   }
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  $scan_out connect $previous
   puts "Scan chain $index: [llength $chain] flops, ends on [[lindex $chain end] getName]"
   incr index
 }
