@@ -162,6 +162,10 @@ foreach chain $chains {
       error "scan_out\[$index\] of $level is not driven by the partitions' chain"
     }
     $scan_out disconnect
+    # The partition's net can carry the port's name, which a written netlist would join to the port again.
+    if {[$previous getName] eq [$scan_out getName]} {
+      $previous rename "u_ordering_scan_out_$index"
+    }
   } else {
     set previous [port_net [$block findBTerm "scan_in\[$index\]"]]
     # The RTL's constant output goes, with the tie cell and any buffers that synthesis put behind it.
