@@ -199,6 +199,20 @@ clock-report-bad: $(LAYOUT_DIR)/rrd_redirector/3_detail_place.odb
 
 .PHONY: check-layout clock-report check-ir check-layout-bad clock-report-bad
 
+# HAND-OFF
+# The views that chip integration takes, gathered in one folder for each level.
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+define handoff_level
+handoff-$(1): $(LAYOUT_DIR)/$(1)/$(1).gds $(LAYOUT_DIR)/$(1)/6_final.v $(LAYOUT_DIR)/$(1)/6_final.spef \
+  $(LAYOUT_DIR)/$(1)/6_final.def $(if $(filter queich_rrd,$(1)),,$(LAYOUT_DIR)/$(1)/$(1).lef $(call flow_views,$(1)))
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $$^ constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+.PHONY: handoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
 # FLAT TIMING
 # The whole tile from every level's final netlist and extracted parasitics, as sign-off wrote
 # them, in both modes at the slow and fast corners, one session each.
@@ -286,5 +300,5 @@ ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector
 
 .DEFAULT_GOAL := synth
 
-.PHONY: netlist-checks-bad signoff flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: handoff netlist-checks-bad signoff flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))

@@ -122,3 +122,24 @@ Every port is driven by a BUFx2 (RVT) and loads 10 fF.
      - 40% of 10 ns (4.0 ns)
    * - Scan ports in shift mode
      - 40% of 10 ns (4.0 ns)
+
+
+Hand-off views
+==============
+
+``make handoff`` gathers, for each level, the GDS, the routed DEF, the final netlist, its
+extracted SPEF (one rule set serves every corner in ASAP7) and the functional and shift
+constraints. The partitions also get their LEF and one Liberty view per corner (slow,
+typical, fast), each written in a session with only that corner loaded and without the
+port drivers, so that the top does not count a driver's delay twice.
+
+- The partitions are built to a common mean register insertion of 240 ps at the slow
+  corner (redirector 236.5 ps, ordering 237.7 ps), which the views give as their clock
+  tree path. The top's tree delivers their clock pins about 210 ps after its port, so the
+  top's own registers sit about 500 ps behind the port at the slow corner.
+- The top is fed from bumps above its M9 mesh. Sign-off assumes rows of bumps 50 um apart,
+  alternating between VDD and VSS every 25 um along a row, with 16 um pads
+  (``signoff/queich_rrd.power.toml``, generated from the routed DEF by
+  ``scripts/power_sources.py``). A different bump plan needs a new drop analysis.
+- The die is 467.856 x 170.640 um. Signals stay on M2 to M7, and M8 and M9 carry only the
+  supply mesh.
