@@ -103,9 +103,9 @@ xstate-bad:
 
 # Placed netlists with the scan outputs kept, for running the checks before the final ones exist:
 # make scan-flush PLACED_CHECK=1
-build/scan/%.placed.v: build/%/3_detail_place.def scripts/scan_placed_netlist.tcl
+build/scan/%.placed.v: build/%/3_detail_place.odb scripts/scan_placed_netlist.tcl
 	mkdir -p build/scan
-	export PLATFORM_DIR=$(ASAP7) PLACED_DEF=$(abspath $<) NETLIST=$(abspath $@) DROP_PORTS= \
+	export PLATFORM_DIR=$(ASAP7) PLACED_DEF=$(abspath build/$*/3_detail_place.def) NETLIST=$(abspath $@) DROP_PORTS= \
 	  PARTITION_LEFS="$(if $(filter queich_rrd,$*),$(foreach p,$(PARTITIONS),$(abspath build/$(p)/$(p).lef)))" \
 	  PLACED_NETLIST_SCRIPT=$(abspath scripts/placed_netlist.tcl); \
 	  $(call LAYOUT_TOOL_RUN,$(abspath scripts/scan_placed_netlist.tcl),$(abspath build/scan/$*.netlist.log))
