@@ -62,6 +62,42 @@ routing ended with no marker after three iterations. The channel under the order
 partition could not be widened, since the next step on the 2.16 um row grid is 10.8 um,
 over the 10 um limit.
 
+Top sign-off
+------------
+
+The top's first whole run (layout of commit 423febf) failed four checks:
+
+- ``equiv:macros`` and ``rtl:macros``: the redirectors' scan inputs differed from the
+  synthesized netlist, since the stitcher put the top's own segment between ``scan_in`` and
+  the first redirector. ``[[inserted]]`` takes only ports, so the segment now runs between
+  the ordering partition's scan outputs and ``scan_out``, and the partitions' inputs stay
+  as synthesized. ``rtl:registers`` (103 undecided registers "with differences elsewhere")
+  cleared with it.
+- ``structure``: 54 unread input bits and 16 constant outputs, all as the specification
+  has them (byte offset and tile select of the request address, the upper halves of the
+  register port's words). They are listed under ``[[allow]]`` with their reasons.
+- ``ir``: 6.20% (VDD) and 8.30% (VSS) against the top's 2.5%, worst at the redirectors'
+  centres and along the south edge. M8 and M9 are thin and capped in width, so the mesh
+  was made dense (M7 every 5.4 um, M8 and M9 every 5.2 um), and the bump rows now hold
+  both rails, which also puts VSS bumps over the redirector row.
+
+The next run found four scan outputs with two drivers: the ordering partition's net kept
+the name ``scan_out[i]`` after the port left it, and the written netlist joined the two.
+The stitcher now renames it. The run after that (layout of commit f8dea9e) gave SIGNOFF
+PASS, with its ``levels`` check accepting both partitions' runs.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads the three levels' final netlists and sign-off's parasitics
+(each partition instance's SPEF by path) and times the tile in both modes at SS and FF.
+Every slack is positive: setup +59.5 ps (ordering, functional, SS), hold +10.7 ps
+(redirector, FF) and +12.0 ps at the top. The redirector's hold is 10.7 ps flat and alone,
+and the ordering partition's 15.0 ps both ways, so the partitions lose under 0.1 ps of
+hold in flat timing. A first flat run on the earlier top, whose own scan segment lay ahead
+of the partitions, missed setup by 7.8 ps on ``scan_out[5]`` in functional mode; the new
+chain order removed that path.
+
 Figures
 -------
 
@@ -100,6 +136,24 @@ Figures
      - 0.316
      - 64.4
      - 0
+   * - queich_rrd
+     - 1, commit 423febf
+     - FAIL (4 checks)
+     - +76.4
+     - +10.8
+     - 8.301
+     - 53.5
+     - 0
+   * - queich_rrd
+     - 3, commit f8dea9e
+     - PASS
+     - +78.1
+     - +12.0
+     - 2.068
+     - 53.4
+     - 0
 
-Coverage is 100% of lines and branches at both partitions, and the mutant bars are met
-(redirector 28 of 30, ordering 29 of 30).
+Coverage is 100% of lines and branches at every level, and the mutant bars are met
+(redirector 28, ordering 29 and top 27 of 30). Short excerpts of the passing runs are in
+``runs/signoff/``. Not run in this pass: ``make signoff`` in one go from a clean checkout
+(its steps were run one at a time), and the ECO.

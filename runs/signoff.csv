@@ -1,4 +1,21 @@
 name,figure,value
+queich_rrd,bench_cycles,10987
+queich_rrd,bench_pass_latency_cycles,6
+queich_rrd,bench_releases_per_kcycle,1907
+queich_rrd,bench_requests_per_kcycle,1950
+queich_rrd,cell_area_um2,2131.28
+queich_rrd,core_area_um2,78460.5
+queich_rrd,die_area_um2,79834.9
+queich_rrd,excepted_endpoints,1436
+queich_rrd,exceptions,14
+queich_rrd,hold_slack_ns,0.01202
+queich_rrd,max_delays_ns,1.176
+queich_rrd,period_ns,1.176
+queich_rrd,power_mw,167.836
+queich_rrd,setup_slack_ns,0.078083
+queich_rrd,synth_cells,9243
+queich_rrd,timed_endpoints,9546
+queich_rrd,wire_length_um,157208
 rrd_ordering,bench_cycles,10987
 rrd_ordering,bench_pass_latency_cycles,6
 rrd_ordering,bench_releases_per_kcycle,1907

@@ -62,17 +62,23 @@ tee -variable parasitics_check {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)\nFound \d+ partially} $parasitics_check -> listed pin_lines]} {
   error "flat timing: the parasitics report could not be read"
 }
-# Outputs that drive nothing (unused SRAM data bits, spare adder carries) have no wire to annotate.
+# Drivers that drive nothing (unused SRAM data bits, spare adder carries, unread input bits)
+# have no wire to annotate.
 set unannotated {}
 foreach name [split [string trim $pin_lines] "\n"] {
   set pin [get_pins -quiet [string trim $name]]
+  set outputs {}
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet [string trim $name]]
+  }
   if {[llength $pin] == 0} {
     error "flat timing: unannotated driver [string trim $name] not found"
   }
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 0} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] > 0 || [llength $outputs] > 0} {
     lappend unannotated [string trim $name]
   }
 }

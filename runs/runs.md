@@ -18,3 +18,10 @@
 | 2026-12-25 | queich_rrd_port_register | rrd_redirector | placement (commit 01550d9) | +75.6 | 0 | -4.9 | 1 edge | not run | 15,915 synthesized | 3,377 |
 | 2026-12-25 | queich_rrd_port_register | rrd_ordering | placement (commit 01550d9) | +23.6 | 0 | -11.0 | 3 edges | not run | 53,746 synthesized | 9,788 |
 | 2026-12-25 | mutants | all levels | bench and mutants (commit 604ac20) | | | | | | redirector 28, ordering 26, top 22 of 30 caught | |
+| 2026-12-25 | first_full_pass | rrd_redirector | whole sign-off, run 1 (commit b2fee45): FAIL structure, electrical, gatesim, ir | +41.2 | 0 | +15.0 | 0 | 0 | 15,925 synthesized | 2,555 cells |
+| 2026-12-25 | first_full_pass | rrd_redirector | whole sign-off, run 3 (layout of commit 423febf): PASS | +58.5 | 0 | +10.7 | 0 | 0 | 18,060 placed | 2,517 cells |
+| 2026-12-25 | first_full_pass | rrd_ordering | whole sign-off, run 2 (layout of commit 423febf): PASS | +59.7 | 0 | +15.0 | 0 | 0 | 59,956 placed | 8,824 cells |
+| 2026-12-25 | first_full_pass | queich_rrd | detailed route, 4 um north strip (scratch) | | | | 737 nets over 725 tracks | 15,276 markers | | |
+| 2026-12-25 | first_full_pass | queich_rrd | whole sign-off, run 1 (commit 423febf): FAIL equiv, rtl, structure, ir (8.3%) | +76.4 | 0 | +10.8 | 0 | 0 | 9,243 synthesized | |
+| 2026-12-25 | first_full_pass | queich_rrd | whole sign-off, run 3 (layout of commit f8dea9e): PASS | +78.1 | 0 | +12.0 | 0 | 0 | 16,116 placed | 2,166 cells |
+| 2026-12-25 | first_full_pass | all levels | flat timing, both modes, SS and FF (f8dea9e) | +59.5 | 0 | +10.7 | | | | |
