@@ -155,5 +155,8 @@ Figures
 
 Coverage is 100% of lines and branches at every level, and the mutant bars are met
 (redirector 28, ordering 29 and top 27 of 30). Short excerpts of the passing runs are in
-``runs/signoff/``. Not run in this pass: ``make signoff`` in one go from a clean checkout
+``runs/signoff/``, the flat timing summaries in ``runs/flat/`` and the clock tree tables of
+every level and corner in ``runs/clock_tree/``. ASAP7's technology LEF has no antenna rules,
+so the flow runs no antenna repair; fill means filler cells, and no metal density fill is
+inserted (sign-off's DRC passes with the deck's stock markers set aside). Not run in this pass: ``make signoff`` in one go from a clean checkout
 (its steps were run one at a time), and the ECO.
