@@ -134,7 +134,8 @@ typical, fast), each written in a session with only that corner loaded and witho
 port drivers, so that the top does not count a driver's delay twice.
 
 - The partitions are built to a common mean register insertion of 240 ps at the slow
-  corner (redirector 236.5 ps, ordering 237.7 ps), which the views give as their clock
+  corner (236.5 ps and 237.7 ps at the tree stage, 253 ps each on the routed layouts with
+  the 5% derate), which the views give as their clock
   tree path. The top's tree delivers their clock pins about 210 ps after its port, so the
   top's own registers sit about 500 ps behind the port at the slow corner.
 - The top is fed from bumps above its M9 mesh. Sign-off assumes rows of bumps 50 um apart,
