@@ -90,3 +90,9 @@ min = 1900                        # two release ports, sustained
 [[goal]]
 figure = "bench_pass_latency_cycles"
 max = 7                           # top-level port to command lane, idle bank, no contention
+
+# OUTLINE
+# Frozen with the RTL: 467.856 x 170.640 um, the partitions in their row with channels under 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 79835

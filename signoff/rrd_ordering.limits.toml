@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.035]
+
+# OUTLINE
+# Frozen with the RTL: 177.552 x 90.720 um, sized for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16108
