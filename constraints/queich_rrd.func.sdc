@@ -69,9 +69,12 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
 # CLK AND CSR_CLK CROSSINGS
-# The clocks are asynchronous. Configuration and status cross as held data behind a two-stage
-# synchronized toggle, and each synchronized reset is synchronized again in the other domain.
-# One clk period bounds the held data's skew against its toggle, so the data is settled when the toggle lands.
+# The clocks are asynchronous. Each register access crosses as one four-phase level handshake:
+# the request level and its acknowledge level each pass a two-stage rrd_sync, and the words beside
+# them (the register values towards clk; STATUS and commit pending towards csr_clk) are held from
+# before the level rises until the other side's level answers. Each synchronized reset is
+# synchronized again in the other domain. One clk period bounds each held word's skew against its
+# level, so the word has settled before the level leaves the second synchronizer stage.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks csr_clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks csr_clk] -to [get_clocks clk]
 # Hold is not checked between the asynchronous clocks, because the receiving side samples at any phase.
