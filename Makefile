@@ -272,7 +272,11 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py --def $< --out $@
 
-SIGNOFF_STEPS := signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
+# The layouts come first as one step, so that make -jN builds the two partitions side by side;
+# the signoff runs then follow one at a time.
+layouts: $(foreach level,$(LEVELS),$(LAYOUT_DIR)/$(level)/$(level).gds) signoff/queich_rrd.power.toml
+
+SIGNOFF_STEPS := layouts signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
   check-layout clock-report check-ir scan-flush xstate flat-timing
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
