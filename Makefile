@@ -6,6 +6,8 @@ include tools/tools.mk
 # The flow times scan_en as a signal, so that shift paths get hold repair.
 $(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(level).flow.sdc))
 -include flow/flow.mk
+-include eco/eco.mk
+-include flow/eco.mk
 
 # DESIGN FILES
 design_json = $(if $(filter queich_rrd,$(1)),design.json,designs/$(1).json)
