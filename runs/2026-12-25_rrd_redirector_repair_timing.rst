@@ -11,7 +11,7 @@ The repair spends the spare slack on area and leakage as well as on the late pat
 resized 9,396 cells, 7,067 of them to another threshold, and took SLVT from 13.4% to 0.8%
 of the standard cells, so WNS fell from +138 ps to +58 ps while no endpoint fails. It also
 rebuilt 294 cones of logic. ``make equiv`` proved the placed netlist equal to the RTL
-afterwards (eqcheck exit 0).
+afterwards (the equivalence checker exited 0).
 
 The repair moves scan inputs behind inverter pairs where a flop output also feeds logic.
 ``scripts/check_floorplan.py`` followed buffers only and reported four broken chains, so it
