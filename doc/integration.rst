@@ -124,6 +124,47 @@ Every port is driven by a BUFx2 (RVT) and loads 10 fF.
      - 40% of 10 ns (4.0 ns)
 
 
+Clock insertion
+===============
+
+The tile's ``clk`` port feeds one tree. Its register insertion is set in three parts, all
+read at the slow corner with the 5% derate from ``runs/clock_tree/queich_rrd_slow.txt``
+(late arrivals, first full pass, commit 97787bf):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay
+     - What sets it
+   * - Port to the partitions' ``clk`` pins
+     - 205 to 211 ps, 4 levels
+     - The top's tree crosses the 468 um die from the north port to five pins, the
+       redirectors' spread over 420 um along the south edge.
+   * - Partition pin to its registers
+     - 240 to 264 ps (SRAM clock pins 215 to 289 ps)
+     - Each partition's own tree, delayed to the common 240 ps target so that one view
+       serves all four redirectors and the ordering partition alike.
+   * - Top registers
+     - 472 to 505 ps, mean 489 ps, 11 to 12 levels
+     - The top's 1,840 registers talk to the partitions' registers across the boundary,
+       with port budgets that assume no skew, so the tree balances them to the sum of the
+       two parts above. They carry no logic of their own that sets this figure.
+
+At the fast corner the same tree gives a mean of 292 ps, so the tile's insertion moves by
+about 200 ps between corners.
+
+For the chip's tree the tile is one clock sink, placed 48 times. Each tile port should get
+its clock with the tile's own insertion (about 490 ps at SS, 290 ps at FF) taken as a
+delay already inside the sink, so that the chip balances the tiles against the PHY and
+scheduler registers that they talk to. A Liberty view of the tile would give that insertion as its
+clock tree path (a view of the whole tile is not yet part of the hand-off). Paths between a tile and a neighbour share only the chip's tree, so the
+tile's 490 ps is uncommon path for on-chip variation: at 5% it costs about 25 ps of each
+interface path's cycle at SS, which the chip's budgets for the tile ports must allow.
+Across the 48 tiles the chip's tree needs only to match the tiles' port arrivals to the
+skew that its own inter-tile paths allow, since no path runs from one tile to another
+inside the tile.
+
 Hand-off views
 ==============
 
@@ -135,9 +176,8 @@ port drivers, so that the top does not count a driver's delay twice.
 
 - The partitions are built to a common mean register insertion of 240 ps at the slow
   corner (236.5 ps and 237.7 ps at the tree stage, 253 ps each on the routed layouts with
-  the 5% derate), which the views give as their clock
-  tree path. The top's tree delivers their clock pins about 210 ps after its port, so the
-  top's own registers sit about 500 ps behind the port at the slow corner.
+  the 5% derate), which the views give as their clock tree path. The next section gives
+  what this makes of the tile's insertion.
 - The top is fed from bumps above its M9 mesh. Sign-off assumes rows of bumps 50 um apart,
   alternating between VDD and VSS every 25 um along a row, with 16 um pads
   (``signoff/queich_rrd.power.toml``, generated from the routed DEF by
