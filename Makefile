@@ -79,11 +79,11 @@ final_links = $(if $(filter queich_rrd,$(1)),$(foreach p,$(PARTITIONS),--link $(
 define netlist_checks
 scan-flush-$(1):
 	python3 scripts/scan_flush.py --netlist $$(FINAL_NETLIST_$(1)) $$(call final_links,$(1)) \
-	  --design $(call design_json,$(1)) --out build/scan/$(1) --simulate '$$(netlist_simulation)'
+	  --design $(call design_json,$(1)) --out build/scan/$(1)$$(NETLIST_CHECK_SUFFIX) --simulate '$$(netlist_simulation)'
 
 xstate-$(1):
 	python3 scripts/xstate_check.py --level $(1) --netlist $$(FINAL_NETLIST_$(1)) $$(call final_links,$(1)) \
-	  --design $(call design_json,$(1)) --out build/xstate/$(1) --simulate '$$(netlist_simulation)'
+	  --design $(call design_json,$(1)) --out build/xstate/$(1)$$(NETLIST_CHECK_SUFFIX) --simulate '$$(netlist_simulation)'
 
 .PHONY: scan-flush-$(1) xstate-$(1)
 endef
@@ -218,22 +218,24 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # FLAT TIMING
 # The whole tile from every level's final netlist and extracted parasitics, as sign-off wrote
 # them, in both modes at the slow and fast corners, one session each.
-FLAT_DIR := $(LAYOUT_DIR)/flat
+FLAT_DIR ?= $(LAYOUT_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSTANCES := u_redirector_0:rrd_redirector u_redirector_1:rrd_redirector u_redirector_2:rrd_redirector \
   u_redirector_3:rrd_redirector u_ordering:rrd_ordering
 flat_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-flat_netlists = $(foreach level,$(PARTITIONS) queich_rrd,$(SIGNOFF_DIR)/$(level)/layout/final.v)
-flat_spefs = $(foreach level,$(PARTITIONS) queich_rrd,$(SIGNOFF_DIR)/$(level)/parasitics/$(call flat_code,$(1)).spef)
+# A level's netlist and parasitics come from its sign-off run, FLAT_RUN_<level> naming another.
+flat_source = $(SIGNOFF_DIR)/$(or $(FLAT_RUN_$(1)),$(1))
+flat_netlists = $(foreach level,$(PARTITIONS) queich_rrd,$(call flat_source,$(level))/layout/final.v)
+flat_spefs = $(foreach level,$(PARTITIONS) queich_rrd,$(call flat_source,$(level))/parasitics/$(call flat_code,$(1)).spef)
 
 define flat_run
 $(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl constraints/queich_rrd.$(1).sdc $(flat_netlists) $(call flat_spefs,$(2))
 	mkdir -p $(FLAT_DIR)
 	export FLAT_TOP=queich_rrd FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath constraints/queich_rrd.$(1).sdc) \
 	  FLAT_NETLISTS="$(abspath $(flat_netlists))" \
-	  FLAT_TOP_SPEF=$(abspath $(SIGNOFF_DIR)/queich_rrd/parasitics/$(call flat_code,$(2)).spef) \
-	  FLAT_INSTANCE_SPEF="$(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) $(abspath $(SIGNOFF_DIR)/$(word 2,$(subst :, ,$(pair)))/parasitics/$(call flat_code,$(2)).spef))" \
+	  FLAT_TOP_SPEF=$(abspath $(call flat_source,queich_rrd)/parasitics/$(call flat_code,$(2)).spef) \
+	  FLAT_INSTANCE_SPEF="$(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) $(abspath $(call flat_source,$(word 2,$(subst :, ,$(pair))))/parasitics/$(call flat_code,$(2)).spef))" \
 	  FLAT_REPORT=$(abspath $(FLAT_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS); \
 	  $$(call LAYOUT_TOOL_RUN,$(abspath scripts/flat_timing.tcl),$(FLAT_DIR)/$(1)_$(2).log)
 endef
@@ -261,7 +263,7 @@ $(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level).
 # whatever it was, then fails if anything did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 define signoff_level
-signoff-$(1): $(LAYOUT_DIR)/$(1)/$(1).gds $(if $(filter queich_rrd,$(1)),signoff/queich_rrd.power.toml)
+signoff-$(1): $(or $(SIGNOFF_INPUTS_$(1)),$(LAYOUT_DIR)/$(1)/$(1).gds) $(if $(filter queich_rrd%,$(1)),signoff/queich_rrd.power.toml)
 	mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_DIR)/$(1).status
 	tail -1 $(SIGNOFF_DIR)/$(1).log
@@ -269,6 +271,22 @@ signoff-$(1): $(LAYOUT_DIR)/$(1)/$(1).gds $(if $(filter queich_rrd,$(1)),signoff
 .PHONY: signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+# THE REFRESH LEAD ECO
+# Sign-off of the ECO'd redirector, then of the top with it in all four places, then the
+# project's own measures on the ECO'd netlists. The top's run reads the redirector's ECO run.
+SIGNOFF_INPUTS_rrd_redirector_eco := $(ECO_RESULTS)/$(ECO_LEVEL).gds $(ECO_RESULTS)/7_eco.def $(ECO_SYNTH)/synth.v \
+  designs/rrd_redirector_eco.json eco-source
+SIGNOFF_INPUTS_queich_rrd_eco := $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).gds eco-views design_eco.json eco-source
+$(foreach run,rrd_redirector_eco queich_rrd_eco,$(eval $(call signoff_level,$(run))))
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_DIR=$(LAYOUT_DIR)/flat_eco FLAT_RUN_rrd_redirector=rrd_redirector_eco FLAT_RUN_queich_rrd=queich_rrd_eco
+
+scan-flush-eco xstate-eco: %-eco: $(ECO_RESULTS)/7_eco.v
+	$(MAKE) $*-rrd_redirector $*-queich_rrd FINAL_NETLIST_rrd_redirector=$< NETLIST_CHECK_SUFFIX=_eco
+
+.PHONY: flat-timing-eco scan-flush-eco xstate-eco
 
 # The top's supply feed points follow its routed grid; the generated file is committed.
 signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/power_sources.py
@@ -279,7 +297,8 @@ signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/powe
 layouts: $(foreach level,$(LEVELS),$(LAYOUT_DIR)/$(level)/$(level).gds) signoff/queich_rrd.power.toml
 
 SIGNOFF_STEPS := layouts signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
-  check-layout clock-report check-ir scan-flush xstate flat-timing
+  check-layout clock-report check-ir scan-flush xstate flat-timing \
+  eco-layouts signoff-rrd_redirector_eco signoff-queich_rrd_eco eco-share scan-flush-eco xstate-eco flat-timing-eco
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
 

@@ -29,3 +29,41 @@ eco-route: $(ECO_RESULTS)/7_eco.odb
 eco-gds: $(ECO_RESULTS)/$(ECO_LEVEL).gds
 eco-views: $(ECO_RESULTS)/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_RESULTS)/$(ECO_LEVEL)_$(corner).lib)
 .PHONY: eco-route eco-gds eco-views
+
+# The top keeps its frozen database. Only its GDS is merged again, with the ECO'd redirector
+# in all four places.
+ECO_TOP_RESULTS := $(LAYOUT_DIR)/eco/$(FLOW_TOP_LEVEL)
+$(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).gds: $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.def $(call stamp,scripts/def_to_gds.py) \
+  $(ECO_RESULTS)/$(ECO_LEVEL).gds $(ECO_RESULTS)/$(ECO_LEVEL).lef $(LAYOUT_DIR)/rrd_ordering/rrd_ordering.gds $(LAYOUT_DIR)/rrd_ordering/rrd_ordering.lef
+	mkdir -p $(ECO_TOP_RESULTS)/logs
+	$(GDS_MERGE) --def $< --platform $(PLATFORM_DIR) --out $@ \
+	  --lef $(ECO_RESULTS)/$(ECO_LEVEL).lef --gds $(ECO_RESULTS)/$(ECO_LEVEL).gds \
+	  --lef $(LAYOUT_DIR)/rrd_ordering/rrd_ordering.lef --gds $(LAYOUT_DIR)/rrd_ordering/rrd_ordering.gds \
+	  > $(ECO_TOP_RESULTS)/logs/7_gds.log 2>&1 || { tail -20 $(ECO_TOP_RESULTS)/logs/7_gds.log; false; }
+
+eco-top-gds: $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).gds
+eco-layouts: eco-gds eco-views eco-top-gds
+.PHONY: eco-top-gds eco-layouts
+
+# ECO MEASURES
+# Changed instances and macro placements against the frozen database, and the partition
+# view that the top's GDS holds in its four places.
+ECO_CHECK_DIR := $(LAYOUT_DIR)/eco/checks
+eco-share: $(ECO_RESULTS)/7_eco.def $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).gds
+	mkdir -p $(ECO_CHECK_DIR)
+	$(PYTHON_EXE) scripts/eco_share.py --start $(ECO_START).def --eco $(ECO_RESULTS)/7_eco.def \
+	  --top-def $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.def --top-gds $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).gds \
+	  --partition-gds $(ECO_RESULTS)/$(ECO_LEVEL).gds --partition $(ECO_LEVEL) --report $(ECO_CHECK_DIR)/eco_share.txt
+
+# The same measure on an ECO database with one SRAM moved by a site and a top GDS that holds
+# the frozen redirector: it must fail on both, with exit code 1.
+eco-share-bad: $(ECO_RESULTS)/7_eco.def $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/$(FLOW_TOP_LEVEL).gds
+	mkdir -p $(ECO_CHECK_DIR)
+	sed '0,/\(fakeregfile_64x64 + FIXED ( \)\([0-9]*\)/s//\1999\2/' $(ECO_RESULTS)/7_eco.def > $(ECO_CHECK_DIR)/moved_macro.def
+	$(PYTHON_EXE) scripts/eco_share.py --start $(ECO_START).def --eco $(ECO_CHECK_DIR)/moved_macro.def \
+	  --top-def $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.def --top-gds $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/$(FLOW_TOP_LEVEL).gds \
+	  --partition-gds $(ECO_RESULTS)/$(ECO_LEVEL).gds --partition $(ECO_LEVEL) --report $(ECO_CHECK_DIR)/eco_share_bad.txt \
+	  > $(ECO_CHECK_DIR)/eco_share_bad.log; test $$? -eq 1
+	grep -q 'macro fault: .* moved' $(ECO_CHECK_DIR)/eco_share_bad.log
+	grep -q 'view fault: ' $(ECO_CHECK_DIR)/eco_share_bad.log
+.PHONY: eco-share eco-share-bad
