@@ -301,9 +301,18 @@ Command lanes
 - A command is in flight from the cycle it is on the lane until its completion is on
   ``cplN``. Two commands to one bank, row and column with a write on either side are
   never in flight together.
-- A bank is closed from its REFpb until ``REFRESH_DURATION`` cycles after
-  ``cplN_refresh``. With the pulse in cycle k, the first command to that bank after its
-  REFpb is on lane N in cycle k + ``REFRESH_DURATION`` + 4 at the earliest.
+- A bank is closed from the cycle after the redirector chooses it for the next REFpb
+  until ``REFRESH_DURATION`` cycles after ``cplN_refresh`` (*Refresh lead* in the
+  specification). With the REFpb of a bank on lane N in cycle r and its
+  ``cplN_refresh`` in cycle k, no command to that bank is on lane N from cycle r-4 to
+  cycle k + ``REFRESH_DURATION`` + 3. The last command before the REFpb is therefore at
+  least 5 cycles ahead of it, and the first command after it is on the lane in cycle
+  k + ``REFRESH_DURATION`` + 4 at the earliest.
+- A REFpb is on lane N at least 4 cycles after the ``cplN_refresh`` of the lane's
+  previous REFpb.
+- Requests to a closed bank are held back in its queue and issue in acceptance order
+  after it reopens. This includes the requests to the bank chosen for the next REFpb,
+  which are held back during its lead.
 - A deferred request issues within a bounded time while its bank is open and has no
   blocking entry, because of the drain priority rule (``DRAIN_STARVE_LIMIT``).
 
@@ -421,11 +430,17 @@ Where requests meet
    * - A request to a bank whose queue is non-empty, or whose last entry has just been
        drained and not yet compared
      - Deferred behind the queue. The bank's commands stay in acceptance order.
-   * - A request to a bank in the cycle its REFpb is granted
-     - The REFpb takes the slot and the request is deferred. Nothing reaches the bank
-       after its REFpb until it reopens.
-   * - A request to the bank held for the next REFpb (during the lead)
-     - Handled as any other request. Requests are not diverted during the lead.
+   * - A request to the bank chosen for the next REFpb (during the lead)
+     - Deferred into the bank's queue and issued after the bank reopens, in order. Only a
+       request checked in the cycle of the choice itself can still pass, within the
+       lane rule above.
+   * - A write and then a read of one address, both to the bank in its lead
+     - Both deferred in acceptance order. After the bank reopens the write issues first,
+       and the read waits for the write's completion.
+   * - A request to the bank in its lead when the bank's queue is full
+     - The request waits at the head of the redirector's input buffer, as for a bank
+       under refresh. The lane's buffers fill behind it and both ports' ready fall
+       until the bank reopens and drains.
    * - One ID on both ports in one cycle, with or without a full lane
      - Port 0's request is allocated first and released first. A full lane stalls both
        ports and never reorders them.

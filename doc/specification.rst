@@ -20,6 +20,11 @@ The RTL is frozen at commit d9408ff, after the first full pass to GDS and sign-o
 level. The outlines below are fixed with it. A later RTL change needs a reason from a
 sign-off report, a review or a failing test, and is recorded in ``runs/``.
 
+This document describes the redirector as it is after the refresh lead ECO. The frozen
+database (RTL commit d9408ff) does not divert requests during the refresh lead, and the
+ECO'd redirector does. The change and how it is built are in *Refresh lead ECO* below,
+and the ECO's run record is in ``runs/``.
+
 .. list-table:: Frozen outlines (die, from 56% utilization in the partitions)
    :header-rows: 1
 
@@ -174,10 +179,12 @@ idle bank with credits and a free tag on hand.
 
 An uncontended request therefore reaches its lane 6 cycles after acceptance, three
 partition cycles after it reaches the redirector's inputs. The specification's bound is
-7. The hash sits behind the port registers because the request inputs carry a 530 ps
-budget, and the hash with the queue's write logic did not fit in the rest of the cycle
-at placement (``runs/2026-12-25_queich_rrd_port_register.rst``). One cycle of the bound
-is left for a repeater stage on the dispatch wires if the floorplan needs one.
+7. It holds for a bank that is not closed when the request is checked, which means
+neither under refresh nor in its refresh lead (*Closed banks*). The hash sits behind the
+port registers because the request inputs carry a 530 ps budget, and the hash with the
+queue's write logic did not fit in the rest of the cycle at placement
+(``runs/2026-12-25_queich_rrd_port_register.rst``). One cycle of the bound is left for a
+repeater stage on the dispatch wires if the floorplan needs one.
 
 .. list-table:: Completion path
    :header-rows: 1
@@ -217,7 +224,8 @@ of the contract, which is the per-ID order and the throughput.
      - the whole sustained run, including its one-ID phase
    * - ``pass_latency_cycles``
      - at most 7
-     - largest port-to-lane latency of an uncontended request to an idle bank
+     - largest port-to-lane latency of an uncontended request to an idle bank that is
+       neither under refresh nor in its refresh lead
 
 
 Front end
@@ -377,7 +385,7 @@ turns completions into outgoing tags.
      - in-flight window entries
    * - ``REFRESH_LEAD``
      - 4
-     - cycles a chosen bank is held before its REFpb can be granted
+     - cycles a chosen bank is held, and closed, before its REFpb can be granted
    * - ``DRAIN_STARVE_LIMIT``
      - 8
      - slots a waiting drain can lose before it outranks the checked request
@@ -410,7 +418,7 @@ Check
 
 In cycle t the head of the input buffer is deferred if any of these holds:
 
-- its bank is closed (a REFpb granted and its duration not yet ended),
+- its bank is closed (see *Closed banks*),
 - its bank queue is not empty,
 - a drain of its bank is in flight (picked in t-1 and being compared in t),
 - it hits a window entry, which means same bank, row and column, an entry whose address
@@ -507,9 +515,10 @@ hold register.
 Starvation rule
 ---------------
 
-A counter counts only the slots that an eligible drain lost to a checked request. When
-it reaches ``DRAIN_STARVE_LIMIT`` (8), the drain outranks the checked request for one slot
-(a REFpb still goes first). The counter clears whenever a drain takes a slot. With the
+A counter counts only the slots that an eligible drain lost to a checked request. A drain
+of a closed bank, including the bank in its refresh lead, is not eligible, so its waiting
+does not count. When the counter reaches ``DRAIN_STARVE_LIMIT`` (8), the drain outranks
+the checked request for one slot (a REFpb still goes first). The counter clears whenever a drain takes a slot. With the
 rotating pick, a deferred request therefore issues within a bounded number of slots
 while other traffic passes.
 
@@ -531,12 +540,13 @@ Refresh picker
   unknown.
 - The smallest-queue search runs over two register stages, and its result is taken
   only if that bank is still a candidate.
-- The chosen bank is held in the next-bank register, and the lead counter loads
-  ``REFRESH_LEAD`` and counts down. For a bank chosen in cycle t the REFpb is granted in
-  t+5 at the earliest, and ``cmd_refresh`` is high in t+7 at the earliest.
+- The chosen bank is held in the next-bank register (``next_valid``, ``next_bank``)
+  until its REFpb is granted, and no other bank is chosen meanwhile. The lead counter
+  loads ``REFRESH_LEAD`` in the choice cycle and counts down.
 - A REFpb is granted once the lead has expired and no earlier REFpb of this lane is
-  still waiting for ``cpl_refresh``. At the grant the bank is closed, pending drops by
-  one, the bank's ``round_mask`` bit is set and the next bank is released.
+  still waiting for ``cpl_refresh``. At the grant, pending drops by one, the bank's
+  ``round_mask`` bit is set, the REFpb starts to wait for ``cpl_refresh`` and the next
+  bank is released.
 - A REFpb carries only its bank. It has ``cmd_refresh`` 1, ``cmd_bank`` the bank, and
   every other field 0.
 - ``cpl_refresh`` is registered on entry. With a REFpb waiting, the registered pulse
@@ -549,10 +559,102 @@ Refresh picker
 - The bank reopens when its own count ends, so ``REFRESH_DURATION`` must be at least
   the scheduler's own per-bank refresh time (integration rule).
 - Commands granted before a REFpb leave before it on the lane, and nothing checked or
-  drained after the grant can reach the bank, because it is closed from the grant.
+  drained after the cycle in which its bank was chosen reaches the bank before it
+  reopens.
 
-The next-bank and lead registers are where the expected refresh erratum change will
-attach. This design does not divert requests during the lead.
+Closed banks
+------------
+
+A bank is closed in every cycle in which one of these holds:
+
+- it is the next bank (``next_valid`` high and ``next_bank`` equal to it), which is the
+  case from the cycle after its choice to the cycle of its REFpb's grant,
+- its REFpb has been granted and ``cpl_refresh`` has not yet been registered
+  (``wait_valid``, ``wait_bank``),
+- its duration counter is above 0.
+
+The three follow one another without a gap, because ``wait_valid`` rises as
+``next_valid`` falls, and the registered ``cpl_refresh`` loads the duration counter as
+it clears ``wait_valid`` (for a duration of at least 1). While a bank is closed, a
+checked request of that bank is deferred into its queue, or stalls when the queue is
+full, its drains are not eligible, and it is no refresh candidate.
+
+Refresh lead
+------------
+
+A refresh erratum of the memory vendor requires that no command reaches a bank in the
+cycles just before its per-bank refresh. The redirector therefore closes the next bank
+from the cycle after its choice, and diverts the requests to that bank into its
+deferred queue during the lead. For a bank b chosen in cycle t with no earlier REFpb
+waiting:
+
+.. list-table:: Refresh lead of bank b chosen in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - ``lead``
+     - Work
+   * - t
+     - 0
+     - b chosen, lead counter loaded. A checked request of b can still be granted and a
+       drain of b can still be picked, both in this cycle only.
+   * - t+1
+     - 4
+     - ``next_valid`` high, b closed. A checked request of b is deferred and no drain of
+       b is picked. A drain of b picked in t is compared and passes or rewinds.
+   * - t+2
+     - 3
+     - the last cycle in which a command to b can be on ``cmd_*`` (granted or picked in t)
+   * - t+3, t+4
+     - 2, 1
+     - b closed, no command to b on the lane
+   * - t+5
+     - 0
+     - REFpb granted at the earliest, b still closed as the next bank
+   * - t+6
+     - 0
+     - REFpb in the issue register, ``wait_valid`` high with ``wait_bank`` b
+   * - t+7
+     - 0
+     - ``cmd_refresh`` high with ``cmd_bank`` b at the earliest
+
+The rules that follow from it:
+
+- At least ``REFRESH_LEAD`` cycles (t+3 to t+6) pass with no command to b before its
+  REFpb reaches the lane, and the REFpb comes at least 5 cycles after the last command
+  to b. Seen at the lane, with the REFpb of b on ``cmd_*`` in cycle r and its
+  ``cpl_refresh`` at the pin in cycle k, no command to b is on ``cmd_*`` from cycle r-4
+  to cycle k + ``REFRESH_DURATION`` + 3.
+- When an earlier REFpb of the lane is still waiting, the REFpb of b is granted two
+  cycles after that REFpb's ``cpl_refresh`` is at the pin at the earliest, and reaches
+  ``cmd_*`` four cycles after it. The lead then lasts that much longer and b stays
+  closed throughout.
+- The next bank does not change once it is chosen. Due pulses during the lead raise
+  pending, and pending reaching ``cfg_postpone_limit`` has no effect until the REFpb is
+  granted.
+- A request of b checked from t+1 on is written into b's queue at head plus count,
+  behind what the queue already holds, so the bank keeps acceptance order. A request is
+  checked 4 cycles after its acceptance at the earliest, so every request of b accepted
+  from t-3 on is diverted, and so is an older one that is still waiting for its check in
+  t+1. They issue after b reopens, as drains.
+- When b's queue is full (16 entries, or 15 with a drain of b in its compare cycle), the
+  head of the input buffer stalls as for any closed bank, and the input buffer, the
+  dispatch buffer and the ports fill behind it until b reopens and drains.
+- A drain of b picked in t is compared in t+1 as before. If it passes, its command is on
+  ``cmd_*`` in t+2. If it hits, it rewinds to the head of b's queue and b drains again
+  only after it reopens and the hit entries have completed. A drain of b picked in t
+  while an earlier drain of b rewinds in t is cancelled as before and loads nothing.
+- A forced choice (pending at ``cfg_postpone_limit``, no idle candidate) takes the
+  candidate with the smallest queue, and that queue stops draining for the lead, the
+  REFpb's wait and its duration. Because the next bank is no candidate during its
+  lead, the two-stage smallest-queue search no longer returns the bank just granted in
+  the two cycles after its grant, so the next forced choice can follow a grant in the
+  next cycle.
+- The drains of b are not eligible from t+1, so they neither count toward
+  ``DRAIN_STARVE_LIMIT`` nor outrank a checked request. A starvation count at the limit
+  waits for another eligible drain.
+- A request of b checked from t+1 on waits for b to reopen, so the 7-cycle bound
+  does not apply to it.
 
 Pickers
 -------
@@ -1219,3 +1321,151 @@ In short (details and reasons in *Queich-RRD integration rules*):
   ``cplN_refresh`` pulses once per REFpb issued.
 - Each reset lasts at least the minimum length above, with both clocks running.
 - Neighbours meet the port budgets, driver and load of *Queich-RRD interface*.
+
+
+Refresh lead ECO
+================
+
+The refresh lead (*Refresh lead* above) came after the freeze and is taken as an ECO on
+the routed redirector database. The frozen RTL, testbench, constraints and flow scripts
+stay as they are, so that make still rebuilds the frozen database.
+
+RTL change
+----------
+
+The change is one more term in ``closed[b]`` in ``rrd_redirector_refresh.sv``::
+
+   closed[b] = (wait_valid & (wait_bank == BANK_BITS'(b))) | (|duration[b])
+             | (next_valid & (next_bank == BANK_BITS'(b)));
+
+``closed`` already makes a checked request of the bank defer (``defer`` in
+``rrd_redirector.sv``) and its drains ineligible (``eligible`` in
+``rrd_redirector_queue.sv``), so nothing else changes. The term also reaches the refresh
+candidates. No choice is made while ``next_valid`` is high, and the smallest-queue result
+is taken only if it is still a candidate, so its one effect there is the earlier forced
+choice after a grant (*Refresh lead*). We keep that form, and the layout ECO must give
+the same behaviour at every register and port.
+
+The change is kept as ``eco/refresh_lead_rtl.patch``, and ``eco/eco.mk`` builds from it:
+
+- ``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and the model cases to
+  ``build/eco/src/`` and applies every ``eco/*.patch`` there in name order, testbench
+  patches included. A patch that does not apply exactly (no fuzz) stops it. The copy is
+  redone when the content of an input or a patch changes, or a file comes or goes.
+- ``designs/rrd_redirector_eco.json`` and ``design_eco.json`` are the frozen
+  descriptions with their RTL, testbench and model read from ``build/eco/src/``. They are
+  generated by ``eco/design_copy.py`` and committed.
+- ``make synth-eco`` synthesizes the patched redirector into
+  ``build/eco/rrd_redirector/synth.v`` with the frozen recipe (script, options and
+  functional constraints), for the equivalence proof of the ECO'd layout.
+- ``make bench-eco`` runs the bench, coverage and mutants of
+  ``signoff/rrd_redirector_eco.toml`` on the patched RTL.
+
+The testbench reads the model cases from ``tests/cases/`` at the project root, not from
+the copy. The reference model gains the lead rule (``REFRESH_LEAD`` and
+``lead_violations`` in ``model/rrd_model.py``) in place and not in the patch, because its
+order predictions are unchanged and ``model/make_cases.py`` writes byte-identical cases
+with it.
+
+Results on the patched RTL
+--------------------------
+
+.. list-table:: Frozen and patched redirector
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (d9408ff)
+     - Patched
+   * - Cells after synthesis (flops, clock gates)
+     - 15,925 (2,585, 105)
+     - 15,766 (2,585, 105)
+   * - Synthesis area estimate, slack estimate
+     - 3,035.4 um², +1 ps
+     - 3,028.0 um², +6 ps
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Lines, branches covered
+     - 100%, 100%
+     - 100% (337), 100% (91)
+   * - Mutants caught, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - ``requests_per_kcycle``, ``releases_per_kcycle``, ``pass_latency_cycles``
+     - 1,950, 1,907, 6
+     - 1,955, 1,913, 6
+
+The frozen figures are from the whole sign-off run of the frozen database, and the
+patched ones from ``make synth-eco`` and ``make bench-eco``. Synthesis of the patched
+RTL ran with 4 threads instead of the recipe's 5. At 4 threads the frozen redirector
+synthesizes to a netlist identical to the committed recipe's, so we take the count as
+the recipe's. The register records of both runs are identical, and so are the counts
+of clock gates, buffers and ties, so the 159 fewer cells are all in the combinational
+logic.
+
+The redirector pipeline model closes the next bank as the RTL does and passes with
+the lead (``make model``, 10,378,814 states, and 309,926 at queue depth 1, where a
+request in the lead meets a full queue). A copy without the new term fails, and its
+counterexample is case L1 below.
+
+The frozen bench does not test the lead. It passes on the frozen and the patched RTL
+alike, the mutant draw is the same in both, and no mutant falls on the new term. The
+lead's tests come as a testbench patch in ``eco/``, from the cases below.
+
+Cases for the testbench
+-----------------------
+
+L1 is the counterexample that the redirector pipeline model gives for the frozen form
+(``formal/murphi/README.rst``). Cycle t is the choice of bank b, and the cycles are
+partition cycles as in *Refresh lead* (a request at the check in cycle c was accepted at
+the port in c-4 or earlier).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Case
+     - Set-up
+     - Outcome
+   * - L1
+     - b idle and chosen in t, a request of b at the check in t+1
+     - deferred in t+1, on ``cmd_*`` only after b reopens (k + ``REFRESH_DURATION`` + 4
+       or later). The frozen design grants it in t+1 and puts it on the lane in t+3,
+       four cycles before the REFpb.
+   * - L2
+     - b idle and chosen in t, a request of b at the check in t
+     - granted in t, on ``cmd_*`` in t+2, REFpb of b in t+7
+   * - L3
+     - forced choice of b in t while a drain of b is picked in t, once passing and once
+       hitting a window entry
+     - a pass is on ``cmd_*`` in t+2. A hit rewinds in t+1 and the entry issues after b
+       reopens and the hit entry completes, in order.
+   * - L4
+     - b's queue full (16, and 15 with a drain of b in its compare cycle) when a request
+       of b reaches the check in the lead
+     - the head stalls and ``req_credit`` stops, so with traffic behind it both ports'
+       ready fall. After b reopens it drains, the head is deferred once the queue has
+       room, and traffic resumes. Nothing is lost or reordered.
+   * - L5
+     - a write and then a read of one address of b, both checked in the lead
+     - both deferred in acceptance order. After b reopens the write issues first, and
+       the read issues only after the write's completion (it rewinds if it is drained
+       while the write is in flight). They are never in flight together.
+   * - L6
+     - b chosen in t while the previous REFpb of the lane waits, its ``cpl_refresh`` at
+       the pin in k'
+     - REFpb of b on ``cmd_*`` in max(t+7, k'+4) at the earliest. b is closed from t+1
+       throughout.
+   * - L7
+     - refreshes postponed to ``cfg_postpone_limit``, further due pulses in the lead
+     - the next bank does not change. After its grant in g, the next forced choice can
+       come in g+1.
+   * - L8
+     - starvation count at ``DRAIN_STARVE_LIMIT`` with b the only bank that can drain,
+       then b chosen
+     - b's drains stop from t+1, checked requests take the slots, and the count stays at
+       the limit until a drain takes a slot again
+   * - L9
+     - uncontended requests to banks neither closed nor next, and to b in its lead
+     - the first reach the lane 6 cycles after acceptance (at most 7). The second wait
+       for b to reopen and do not count toward the bound.
