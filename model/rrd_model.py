@@ -6,6 +6,8 @@ REGISTER_RESET = {
     "POSTPONE_LIMIT": 8,
 }
 
+REFRESH_LEAD = 4   # rrd_redirector parameter
+
 
 @dataclass
 class Config:
@@ -74,3 +76,23 @@ def expected(config, words):
         commands.setdefault((request.lane, request.bank), []).append(request)
         releases.setdefault(request.ident, []).append(request)
     return commands, releases
+
+
+def lead_violations(trace, lead=REFRESH_LEAD):
+    """Commands of one lane that reach a bank in the lead cycles before its REFpb.
+
+    trace holds (cycle, refresh, bank) for every cycle with cmd_valid high, and each
+    violation is (command cycle, bank, REFpb cycle). The bank chosen for the next REFpb
+    is closed from the cycle after its choice, and the REFpb reaches the lane lead + 3
+    cycles after the choice at the earliest, so no command to the bank is on the lane in
+    the lead cycles before its REFpb. The frozen redirector (commit d9408ff) breaks this.
+    """
+    last = {}
+    violations = []
+    for cycle, refresh, bank in sorted(trace):
+        if refresh:
+            if bank in last and cycle - last[bank] <= lead:
+                violations.append((last[bank], bank, cycle))
+        else:
+            last[bank] = cycle
+    return violations
