@@ -60,7 +60,7 @@ var
   refresh_issue_bank: Bank;
   refresh_waiting: boolean;     -- granted, no cpl_refresh yet
   refresh_waiting_bank: Bank;
-  closed: array [Bank] of boolean;
+  closed: array [Bank] of boolean;   -- REFpb waiting or duration running
   duration: array [Bank] of 0..REFRESH_DURATION;
 
   cpl_valid: boolean;           -- completion input register
@@ -110,9 +110,15 @@ begin
   error "no free window entry";
 end;
 
+-- The next bank counts as closed from the cycle after its choice (refresh lead).
+function bank_closed(b: Bank): boolean;
+begin
+  return closed[b] | (next_valid & next_bank = b);
+end;
+
 function drain_eligible(b: Bank): boolean;
 begin
-  return count[b] > 0 & !closed[b] & !bank_blocked(b);
+  return count[b] > 0 & !bank_closed(b) & !bank_blocked(b);
 end;
 
 procedure clear_way(w: Way);
@@ -285,7 +291,14 @@ var
   found: boolean;
   freed: boolean;
   drain_in_bank: boolean;
+  lead_watch: boolean;
+  lead_watch_bank: Bank;
 begin
+  -- A command loaded in this cycle was granted in the last one, so from the second cycle
+  -- after its choice the next bank must get none.
+  lead_watch := next_valid & lead < REFRESH_LEAD;
+  if lead_watch then lead_watch_bank := next_bank; endif;
+
   -- CHECK STAGE
   check_valid := input_count > 0;
   defer := false;
@@ -298,7 +311,7 @@ begin
     for w: Way do
       hit_mask[w] := window[w].valid & window[w].known & conflict(window[w].request, h);
     endfor;
-    defer := closed[h.bank] | count[h.bank] > 0 |
+    defer := bank_closed(h.bank) | count[h.bank] > 0 |
              drain_in_bank |
              window_hit(h);
     pass := !defer;
@@ -350,14 +363,14 @@ begin
   refresh_found := false;
   if !next_valid & pending > 0 then
     for b: Bank do
-      if !refresh_found & !round_mask[b] & !closed[b] & count[b] = 0 & !bank_in_window(b) then
+      if !refresh_found & !round_mask[b] & !bank_closed(b) & count[b] = 0 & !bank_in_window(b) then
         refresh_found := true;
         refresh_bank := b;
       endif;
     endfor;
     if !refresh_found & pending >= POSTPONE_LIMIT then
       for x: Bank do
-        if !round_mask[x] & !closed[x] then
+        if !round_mask[x] & !bank_closed(x) then
           if !refresh_found then
             refresh_found := true;
             refresh_bank := x;
@@ -535,6 +548,9 @@ begin
     undefine scheduled_refresh_bank;
     cpl_refresh := true;
   endif;
+  if command_valid & lead_watch then
+    assert command.bank != lead_watch_bank "command to the next bank in its lead";
+  endif;
   if command_valid then schedule(command); endif;
   if refresh_command then schedule_refresh(refresh_command_bank); endif;
 
@@ -576,3 +592,7 @@ invariant "bank closed while the scheduler refreshes it"
 
 invariant "waiting request held exactly once"
   forall t: Tag do ghost[t] = WAITING -> holders(t) = 1 end;
+
+invariant "nothing granted to the next bank after its choice cycle"
+  (next_valid & lead < REFRESH_LEAD) ->
+    (!(issue_valid & issue.bank = next_bank) & !(drain_valid & !drain_cancelled & drain_data.bank = next_bank));

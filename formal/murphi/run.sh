@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: run.sh [model.m ...]   (default: every model here and two more redirector sizes)
+# Usage: run.sh [model.m ...]   (default: every model here and three more redirector sizes)
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -74,5 +74,14 @@ if [ "$(grep -cE '^  (TAGS: 3|WINDOW_DEPTH: 3|REFRESH_ENABLE: false|QUEUE_DEPTH:
 fi
 check "$out/redirector_pipeline_tags3.m"
 check "$out/redirector_pipeline_queue1.m"
+
+# Queue depth 1 with refresh on, the smallest size at which a request to the bank in its
+# refresh lead meets a full queue and stalls.
+sed 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 1;/' "$here/redirector_pipeline.m" >"$out/redirector_pipeline_lead_queue1.m"
+if ! grep -q '^  QUEUE_DEPTH: 1;' "$out/redirector_pipeline_lead_queue1.m"; then
+  echo "FAIL redirector lead size: QUEUE_DEPTH not found in redirector_pipeline.m"
+  exit 1
+fi
+check "$out/redirector_pipeline_lead_queue1.m"
 
 exit $failed
