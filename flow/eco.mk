@@ -18,11 +18,11 @@ $(ECO_RESULTS)/$(ECO_LEVEL).gds: $(ECO_RESULTS)/7_eco.def $(call stamp,scripts/d
 	  || { tail -20 $(ECO_RESULTS)/logs/7_gds.log; false; }
 
 $(ECO_RESULTS)/$(ECO_LEVEL).lef $(ECO_RESULTS)/$(ECO_LEVEL)_slow.lib &: $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.spef $(call stamp,flow/eco_views.tcl flow/load.tcl)
-	$(eco_env) FLOW_INPUT=$(abspath $<) FLOW_CORNER=slow FLOW_CLOCK_TREE=1; \
+	$(eco_env) FLOW_INPUT=$(abspath $<) ECO_SPEF=$(abspath $(ECO_RESULTS)/7_eco.spef) FLOW_CORNER=slow FLOW_CLOCK_TREE=1; \
 	  $(call LAYOUT_TOOL_RUN,$(abspath flow/eco_views.tcl),$(ECO_RESULTS)/logs/7_views_slow.log)
 
 $(foreach corner,typical fast,$(ECO_RESULTS)/$(ECO_LEVEL)_$(corner).lib): $(ECO_RESULTS)/$(ECO_LEVEL)_%.lib: $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.spef $(call stamp,flow/eco_views.tcl flow/load.tcl)
-	$(eco_env) FLOW_INPUT=$(abspath $<) FLOW_CORNER=$* FLOW_CLOCK_TREE=1; \
+	$(eco_env) FLOW_INPUT=$(abspath $<) ECO_SPEF=$(abspath $(ECO_RESULTS)/7_eco.spef) FLOW_CORNER=$* FLOW_CLOCK_TREE=1; \
 	  $(call LAYOUT_TOOL_RUN,$(abspath flow/eco_views.tcl),$(ECO_RESULTS)/logs/7_views_$*.log)
 
 eco-route: $(ECO_RESULTS)/7_eco.odb
