@@ -1396,7 +1396,10 @@ Results on the patched RTL
      - 1,955, 1,913, 6
 
 The frozen figures are from the whole sign-off run of the frozen database, and the
-patched ones from ``make synth-eco`` and ``make bench-eco``. Synthesis of the patched
+patched ones from ``make synth-eco`` and ``make bench-eco``. A second ``make bench-eco``
+on a busy machine gave the same figures except one control mutant (the reset term of a
+window entry's clock-gate enable, which the other runs prove equivalent). Its proof did
+not finish in time, so it counted as a survivor, and control mutants stood at 19 of 20. Synthesis of the patched
 RTL ran with 4 threads instead of the recipe's 5. At 4 threads the frozen redirector
 synthesizes to a netlist identical to the committed recipe's, so we take the count as
 the recipe's. The register records of both runs are identical, and so are the counts
