@@ -567,15 +567,17 @@ Closed banks
 
 A bank is closed in every cycle in which one of these holds:
 
-- it is the next bank (``next_valid`` high and ``next_bank`` equal to it), which is the
-  case from the cycle after its choice to the cycle of its REFpb's grant,
 - its REFpb has been granted and ``cpl_refresh`` has not yet been registered
   (``wait_valid``, ``wait_bank``),
 - its duration counter is above 0.
 
-The three follow one another without a gap, because ``wait_valid`` rises as
-``next_valid`` falls, and the registered ``cpl_refresh`` loads the duration counter as
-it clears ``wait_valid`` (for a duration of at least 1). While a bank is closed, a
+The duration counter of the next bank loads 1 in the cycle of its choice and in every
+cycle after it while the bank is held (``next_valid`` high and ``next_bank`` equal to
+it), up to the cycle of its REFpb's grant. The bank is therefore closed from the cycle
+after its choice. The counter runs down to 0 two cycles after the grant, when
+``wait_valid`` already holds the bank closed, and the registered ``cpl_refresh`` loads
+it with the duration as it clears ``wait_valid`` (for a duration of at least 1), so the
+bank stays closed without a gap until the duration ends. While a bank is closed, a
 checked request of that bank is deferred into its queue, or stalls when the queue is
 full, its drains are not eligible, and it is no refresh candidate.
 
@@ -600,8 +602,9 @@ waiting:
        drain of b can still be picked, both in this cycle only.
    * - t+1
      - 4
-     - ``next_valid`` high, b closed. A checked request of b is deferred and no drain of
-       b is picked. A drain of b picked in t is compared and passes or rewinds.
+     - ``next_valid`` high, b's duration counter at 1, b closed. A checked request of b is
+       deferred and no drain of b is picked. A drain of b picked in t is compared and
+       passes or rewinds.
    * - t+2
      - 3
      - the last cycle in which a command to b can be on ``cmd_*`` (granted or picked in t)
@@ -1333,18 +1336,27 @@ stay as they are, so that make still rebuilds the frozen database.
 RTL change
 ----------
 
-The change is one more term in ``closed[b]`` in ``rrd_redirector_refresh.sv``::
+The change is one more load of the duration counters in ``rrd_redirector_refresh.sv``.
+In the cycle of a choice, and in every cycle while the bank is held as the next bank,
+the bank's counter loads 1::
 
-   closed[b] = (wait_valid & (wait_bank == BANK_BITS'(b))) | (|duration[b])
-             | (next_valid & (next_bank == BANK_BITS'(b)));
+   if ((choose & (choice == BANK_BITS'(b))) | (next_valid & (next_bank == BANK_BITS'(b))))
+     duration[b] <= DURATION_BITS'(1);
 
-``closed`` already makes a checked request of the bank defer (``defer`` in
+``closed`` (``wait_valid`` with ``wait_bank``, or a counter above 0) is unchanged, and
+it already makes a checked request of the bank defer (``defer`` in
 ``rrd_redirector.sv``) and its drains ineligible (``eligible`` in
-``rrd_redirector_queue.sv``), so nothing else changes. The term also reaches the refresh
-candidates. No choice is made while ``next_valid`` is high, and the smallest-queue result
-is taken only if it is still a candidate, so its one effect there is the earlier forced
-choice after a grant (*Refresh lead*). We keep that form, and the layout ECO must give
-the same behaviour at every register and port.
+``rrd_redirector_queue.sv``), so nothing else changes. The bank is closed from the cycle
+after its choice, as *Closed banks* gives. It is also no refresh candidate then. No
+choice is made while ``next_valid`` is high, and the smallest-queue result is taken only
+if it is still a candidate, so its one effect there is the earlier forced choice after a
+grant (*Refresh lead*).
+
+The change sits in the counters, which are registers, so that the layout ECO touches
+the frozen netlist only at the counters' data pins and clock-gate enables. The same
+behaviour written as a term in ``closed`` would reach the defer, drain-pick and
+candidate logic, where synthesis has merged ``closed`` into larger gates, and the
+netlist would have no single point to change. At the ports the two forms are the same.
 
 The change is kept as ``eco/refresh_lead_rtl.patch``, and ``eco/eco.mk`` builds from it:
 
@@ -1378,10 +1390,10 @@ Results on the patched RTL
      - Patched
    * - Cells after synthesis (flops, clock gates)
      - 15,925 (2,585, 105)
-     - 15,766 (2,585, 105)
-   * - Synthesis area estimate, slack estimate
-     - 3,035.4 um², +1 ps
-     - 3,028.0 um², +6 ps
+     - 15,820 (2,585, 105)
+   * - Synthesis area estimate
+     - 3,035.4 um²
+     - 3,031.3 um²
    * - Bench runs passing
      - 12 of 12
      - 12 of 12
@@ -1399,14 +1411,13 @@ The frozen figures are from the whole sign-off run of the frozen database, and t
 patched ones from ``make synth-eco`` and ``make bench-eco``. A second ``make bench-eco``
 on a busy machine gave the same figures except one control mutant (the reset term of a
 window entry's clock-gate enable, which the other runs prove equivalent). Its proof did
-not finish in time, so it counted as a survivor, and control mutants stood at 19 of 20. Synthesis of the patched
-RTL ran with 4 threads instead of the recipe's 5. At 4 threads the frozen redirector
-synthesizes to a netlist identical to the committed recipe's, so we take the count as
-the recipe's. The register records of both runs are identical, and so are the counts
-of clock gates, buffers and ties, so the 159 fewer cells are all in the combinational
-logic.
+not finish in time, so it counted as a survivor, and control mutants stood at 19 of 20.
+The register records of the frozen and the patched synthesis are identical, and so are
+the counts of clock gates, buffers and ties, so the 105 fewer cells are all in the
+combinational logic.
 
-The redirector pipeline model closes the next bank as the RTL does and passes with
+The redirector pipeline model closes the next bank from the cycle after its choice,
+as the RTL does through the duration counter, and passes with
 the lead (``make model``, 10,378,814 states, and 309,926 at queue depth 1, where a
 request in the lead meets a full queue). A copy without the new term fails, and its
 counterexample is case L1 below.
