@@ -92,33 +92,68 @@ if {$reset_net eq ""} {
 }
 
 # LEAD DECODE
-# A bank is in its lead while it is held as the next bank. Out of reset, lead(b) is
-# next_valid and next_bank == b.
+# A bank is in its lead from the cycle of its choice until its REFpb is granted. In the choice
+# cycle the next-bank register's clock gate is open with the chosen bank at its data pins,
+# and after it the register holds the bank with next_valid set. Out of reset, lead(b) is
+# (choice enable and choice == b) or (next_valid and next_bank == b). The choice arrives late
+# in the cycle, so its decode is kept to one gate before the counters and its cells are LVT.
+# In reset the gate is open with 0 at its data pins, so only bank 0's choice term needs the
+# reset.
+proc clock_gate_of {flop} {
+  set driver [[pin_net $flop CLK] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "[$flop getName] is not clocked by a clock gate"
+  }
+  return [$driver getInst]
+}
+set next_bank_gate [clock_gate_of [dict get $registers u_refresh.next_bank\[0\]]]
+for {set bit 1} {$bit < 4} {incr bit} {
+  if {[clock_gate_of [dict get $registers u_refresh.next_bank\[$bit\]]] ne $next_bank_gate} {
+    error "the next-bank register has more than one clock gate"
+  }
+}
+set choosing [pin_net $next_bank_gate ENA]
 set next_valid [new_net next_valid]
 add_cell INVx1_ASAP7_75t_R next_valid_inverter [list A [register_inverted u_refresh.next_valid] Y $next_valid]
 set held [new_net held]
 add_cell AND2x2_ASAP7_75t_R held_gate [list A $next_valid B $reset_net Y $held]
 for {set bit 0} {$bit < 4} {incr bit} {
-  set bank_low($bit) [register_inverted u_refresh.next_bank\[$bit\]]
-  set bank_high($bit) [new_net next_bank_$bit]
-  add_cell INVx1_ASAP7_75t_R next_bank_inverter_$bit [list A $bank_low($bit) Y $bank_high($bit)]
+  set held_low($bit) [register_inverted u_refresh.next_bank\[$bit\]]
+  set held_high($bit) [new_net next_bank_$bit]
+  add_cell INVx1_ASAP7_75t_R next_bank_inverter_$bit [list A $held_low($bit) Y $held_high($bit)]
+  set choice_high($bit) [pin_net [dict get $registers u_refresh.next_bank\[$bit\]] D]
+  set choice_low($bit) [new_net choice_inverted_$bit]
+  add_cell INVx2_ASAP7_75t_L choice_inverter_$bit [list A $choice_high($bit) Y $choice_low($bit)]
 }
 for {set bank 0} {$bank < 16} {incr bank} {
-  set connections [list A $held]
-  foreach pin {B C D E} bit {0 1 2 3} {
-    lappend connections $pin [expr {($bank >> $bit) & 1 ? $bank_high($bit) : $bank_low($bit)}]
+  foreach kind {held chosen} enable [list $held $choosing] {
+    set connections [list A $enable]
+    foreach pin {B C D E} bit {0 1 2 3} {
+      set high [expr {$kind eq "held" ? $held_high($bit) : $choice_high($bit)}]
+      set low [expr {$kind eq "held" ? $held_low($bit) : $choice_low($bit)}]
+      lappend connections $pin [expr {($bank >> $bit) & 1 ? $high : $low}]
+    }
+    set decoded($kind) [new_net ${kind}_$bank]
+    if {$kind eq "chosen" && $bank == 0} {
+      set unreset [new_net chosen_in_reset_0]
+      lappend connections Y $unreset
+      add_cell AND5x2_ASAP7_75t_L chosen_decode_0 $connections
+      add_cell AND2x2_ASAP7_75t_L chosen_gate_0 [list A $unreset B $reset_net Y $decoded(chosen)]
+    } else {
+      lappend connections Y $decoded($kind)
+      add_cell [expr {$kind eq "held" ? "AND5x1_ASAP7_75t_R" : "AND5x2_ASAP7_75t_L"}] ${kind}_gate_$bank $connections
+    }
   }
-  set lead($bank) [new_net lead_$bank]
-  lappend connections Y $lead($bank)
-  add_cell AND5x1_ASAP7_75t_R lead_gate_$bank $connections
-  set lead_inverted($bank) [new_net lead_inverted_$bank]
-  add_cell INVx1_ASAP7_75t_R lead_inverter_$bank [list A $lead($bank) Y $lead_inverted($bank)]
+  set held_bank($bank) $decoded(held)
+  set chosen_bank($bank) $decoded(chosen)
+  set outside_lead($bank) [new_net outside_lead_$bank]
+  add_cell NOR2x2_ASAP7_75t_L outside_lead_gate_$bank [list A $decoded(held) B $decoded(chosen) Y $outside_lead($bank)]
 }
 
 # DURATION COUNTER HOLD
-# During the lead the bank's duration counter loads 1, so the bank counts as closed from the
-# cycle after. The counter's clock gate is opened for it, and its next value is forced: bit 0
-# to 1 and the others to 0.
+# During the lead the bank's duration counter loads 1, so the bank is closed from the cycle
+# after its choice. The counter's clock gate is opened for it, and its next value is forced:
+# bit 0 to 1 and the others to 0.
 for {set bank 0} {$bank < 16} {incr bank} {
   set gate ""
   for {set bit 0} {$bit < 8} {incr bit} {
@@ -130,18 +165,14 @@ for {set bank 0} {$bank < 16} {incr bank} {
     $data_pin connect $forced
     lappend touched_nets $data
     if {$bit == 0} {
-      add_cell OR2x2_ASAP7_75t_R duration_set_${bank} [list A $data B $lead($bank) Y $forced]
+      add_cell OR3x2_ASAP7_75t_L duration_set_${bank} [list A $data B $held_bank($bank) C $chosen_bank($bank) Y $forced]
     } else {
-      add_cell AND2x2_ASAP7_75t_R duration_clear_${bank}_$bit [list A $data B $lead_inverted($bank) Y $forced]
+      add_cell AND2x2_ASAP7_75t_L duration_clear_${bank}_$bit [list A $data B $outside_lead($bank) Y $forced]
     }
-    set clock_driver [[pin_net $flop CLK] getFirstOutput]
-    if {$clock_driver eq "NULL" || ![string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
-      error "[$flop getName] is not clocked by a clock gate"
-    }
-    if {$gate ne "" && $gate ne [$clock_driver getInst]} {
+    if {$gate ne "" && $gate ne [clock_gate_of $flop]} {
       error "bank $bank's duration counter has more than one clock gate"
     }
-    set gate [$clock_driver getInst]
+    set gate [clock_gate_of $flop]
   }
   set enable_pin [$gate findITerm ENA]
   set enable [$enable_pin getNet]
@@ -149,7 +180,7 @@ for {set bank 0} {$bank < 16} {incr bank} {
   $enable_pin disconnect
   $enable_pin connect $opened
   lappend touched_nets $enable
-  add_cell OR2x2_ASAP7_75t_R duration_enable_$bank [list A $enable B $lead($bank) Y $opened]
+  add_cell OR3x2_ASAP7_75t_L duration_enable_$bank [list A $enable B $held_bank($bank) C $chosen_bank($bank) Y $opened]
 }
 puts "ECO: [llength $new_instances] cells added to $start_instances"
 
@@ -191,15 +222,22 @@ global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # TIMING REPAIR
+# The choice decode sits behind the refresh picker's late choice. The repair aims at a wider
+# setup margin than the frozen flow's, so that it sizes the new paths until they are as far
+# from the limit as the frozen design's worst (about 50 ps); no frozen path is that close.
+# Its hold margin is lower than the frozen flow's, because the frozen paths hold with 10.7 ps
+# at sign-off and a repair to the flow's margin buffers hundreds of them that sign-off passes.
+set eco_setup_margin 45
+set eco_hold_margin 5
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/routed_repair.tcl]} {
   source $::env(FLOW_HOOKS)/routed_repair.tcl
-  routed_repair $setup_margin $hold_margin $rules
+  routed_repair $eco_setup_margin $eco_hold_margin $rules
 } else {
   extract_parasitics -ext_model_file $rules
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/7_eco_repair_drc.rpt -droute_end_iter 64 -verbose 1

@@ -9,9 +9,8 @@ gds = "build/eco/rrd_redirector/rrd_redirector.gds"
 
 [frozen]
 start = "build/rrd_redirector/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "the ECO adds cells and reconnects the duration counters' data and clock-gate enables only; filler cells are taken out for the new cells and placed again around them"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO keeps the partition's outline, pins and clock tree; it adds the lead decode, reconnects the duration counters' data pins and clock-gate enables, and its routed repair resizes and moves a few cells, which make eco-share counts against the 3% limit together with the SRAMs' placement"
 
 # ECO GOALS
 # New and changed instances stay under 3% of the 18,942 instances (without fill) of the frozen
