@@ -67,3 +67,37 @@ eco-share-bad: $(ECO_RESULTS)/7_eco.def $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/$(FLOW_T
 	grep -q 'macro fault: .* moved' $(ECO_CHECK_DIR)/eco_share_bad.log
 	grep -q 'view fault: ' $(ECO_CHECK_DIR)/eco_share_bad.log
 .PHONY: eco-share eco-share-bad
+
+# THE TILE'S VIEWS
+# The chip places the tile 48 times, so the top gets a LEF and a Liberty view per corner too,
+# written from its frozen database with the ECO'd redirector's views below it (FLOW_ROOT) and
+# from its functional constraints without the input drivers, which a view would count twice.
+$(LAYOUT_DIR)/eco/rrd_ordering:
+	mkdir -p $(@D) && ln -sfn $(abspath $(LAYOUT_DIR)/rrd_ordering) $@
+
+$(ECO_TOP_RESULTS)/view.func.sdc: constraints/$(FLOW_TOP_LEVEL).func.sdc
+	mkdir -p $(@D)/logs
+	sed '/^set_driving_cell/d' $< > $@
+
+eco_top_view_inputs = $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.odb $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.spef \
+  $(ECO_TOP_RESULTS)/view.func.sdc $(LAYOUT_DIR)/eco/rrd_ordering $(ECO_RESULTS)/$(ECO_LEVEL)_%.lib \
+  $(call stamp,flow/eco_views.tcl flow/load.tcl)
+eco_top_view_env = $(call flow_env,$(FLOW_TOP_LEVEL)) FLOW_RESULTS=$(abspath $(ECO_TOP_RESULTS)) \
+  FLOW_ROOT=$(abspath $(LAYOUT_DIR)/eco) FLOW_SDC=$(abspath $(ECO_TOP_RESULTS)/view.func.sdc) \
+  FLOW_INPUT=$(abspath $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.odb) \
+  ECO_SPEF=$(abspath $(LAYOUT_DIR)/$(FLOW_TOP_LEVEL)/6_final.spef) FLOW_CLOCK_TREE=1
+
+$(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).lef $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL)_slow.lib &: $(subst %,slow,$(eco_top_view_inputs))
+	$(eco_top_view_env) FLOW_CORNER=slow; \
+	  $(call LAYOUT_TOOL_RUN,$(abspath flow/eco_views.tcl),$(ECO_TOP_RESULTS)/logs/7_views_slow.log)
+
+$(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL)_typical.lib: $(subst %,typical,$(eco_top_view_inputs))
+	$(eco_top_view_env) FLOW_CORNER=typical; \
+	  $(call LAYOUT_TOOL_RUN,$(abspath flow/eco_views.tcl),$(ECO_TOP_RESULTS)/logs/7_views_typical.log)
+
+$(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL)_fast.lib: $(subst %,fast,$(eco_top_view_inputs))
+	$(eco_top_view_env) FLOW_CORNER=fast; \
+	  $(call LAYOUT_TOOL_RUN,$(abspath flow/eco_views.tcl),$(ECO_TOP_RESULTS)/logs/7_views_fast.log)
+
+eco-top-views: $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL)_$(corner).lib)
+.PHONY: eco-top-views

@@ -20,7 +20,7 @@ global_route -start_incremental
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^(u_refresh\.(next_valid|next_bank\[\d+\]|duration\[\d+\]))\$} $name -> register]} {
+  if {[regexp {^(u_refresh\.(next_valid|wait_valid|next_bank\[\d+\]|lead\[\d+\]|duration\[\d+\]))\$} $name -> register]} {
     dict set registers $register $inst
   }
 }
@@ -95,10 +95,10 @@ if {$reset_net eq ""} {
 # A bank is in its lead from the cycle of its choice until its REFpb is granted. In the choice
 # cycle the next-bank register's clock gate is open with the chosen bank at its data pins,
 # and after it the register holds the bank with next_valid set. Out of reset, lead(b) is
-# (choice enable and choice == b) or (next_valid and next_bank == b). The choice arrives late
-# in the cycle, so its decode is kept to one gate before the counters and its cells are LVT.
-# In reset the gate is open with 0 at its data pins, so only bank 0's choice term needs the
-# reset.
+# (choice enable and choice == b) or (next_valid and next_bank == b), both only while no
+# earlier REFpb waits. The choice arrives late in the cycle, so its decode is kept to one gate
+# before the counters and its cells are LVT. In reset the gate is open with 0 at its data
+# pins, so only bank 0's choice term needs the reset.
 proc clock_gate_of {flop} {
   set driver [[pin_net $flop CLK] getFirstOutput]
   if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
@@ -115,8 +115,9 @@ for {set bit 1} {$bit < 4} {incr bit} {
 set choosing [pin_net $next_bank_gate ENA]
 set next_valid [new_net next_valid]
 add_cell INVx1_ASAP7_75t_R next_valid_inverter [list A [register_inverted u_refresh.next_valid] Y $next_valid]
+set none_waiting [register_inverted u_refresh.wait_valid]
 set held [new_net held]
-add_cell AND2x2_ASAP7_75t_R held_gate [list A $next_valid B $reset_net Y $held]
+add_cell AND3x1_ASAP7_75t_R held_gate [list A $next_valid B $reset_net C $none_waiting Y $held]
 for {set bit 0} {$bit < 4} {incr bit} {
   set held_low($bit) [register_inverted u_refresh.next_bank\[$bit\]]
   set held_high($bit) [new_net next_bank_$bit]
@@ -147,7 +148,7 @@ for {set bank 0} {$bank < 16} {incr bank} {
   set held_bank($bank) $decoded(held)
   set chosen_bank($bank) $decoded(chosen)
   set outside_lead($bank) [new_net outside_lead_$bank]
-  add_cell NOR2x2_ASAP7_75t_L outside_lead_gate_$bank [list A $decoded(held) B $decoded(chosen) Y $outside_lead($bank)]
+  add_cell AOI21x1_ASAP7_75t_L outside_lead_gate_$bank [list A1 $decoded(chosen) A2 $none_waiting B $decoded(held) Y $outside_lead($bank)]
 }
 
 # DURATION COUNTER HOLD
@@ -165,7 +166,7 @@ for {set bank 0} {$bank < 16} {incr bank} {
     $data_pin connect $forced
     lappend touched_nets $data
     if {$bit == 0} {
-      add_cell OR3x2_ASAP7_75t_L duration_set_${bank} [list A $data B $held_bank($bank) C $chosen_bank($bank) Y $forced]
+      add_cell AO211x2_ASAP7_75t_L duration_set_${bank} [list A1 $chosen_bank($bank) A2 $none_waiting B $held_bank($bank) C $data Y $forced]
     } else {
       add_cell AND2x2_ASAP7_75t_L duration_clear_${bank}_$bit [list A $data B $outside_lead($bank) Y $forced]
     }
@@ -180,7 +181,34 @@ for {set bank 0} {$bank < 16} {incr bank} {
   $enable_pin disconnect
   $enable_pin connect $opened
   lappend touched_nets $enable
-  add_cell OR3x2_ASAP7_75t_L duration_enable_$bank [list A $enable B $held_bank($bank) C $chosen_bank($bank) Y $opened]
+  add_cell AO211x2_ASAP7_75t_L duration_enable_$bank [list A1 $chosen_bank($bank) A2 $none_waiting B $held_bank($bank) C $enable Y $opened]
+}
+# LEAD START
+# While an earlier REFpb waits, the lead counter loads REFRESH_LEAD + 1 (5, binary 101), so
+# that a lead starts only once that REFpb's cpl_refresh is registered.
+set waiting [new_net waiting]
+set wait_valid [new_net wait_valid]
+add_cell INVx1_ASAP7_75t_R wait_valid_inverter [list A $none_waiting Y $wait_valid]
+add_cell AND2x2_ASAP7_75t_R waiting_gate [list A $wait_valid B $reset_net Y $waiting]
+set not_waiting [new_net not_waiting]
+add_cell INVx1_ASAP7_75t_R waiting_inverter [list A $waiting Y $not_waiting]
+foreach bit {0 1 2} value {1 0 1} {
+  set flop [dict get $registers u_refresh.lead\[$bit\]]
+  set data_pin [$flop findITerm D]
+  set data [$data_pin getNet]
+  set forced [new_net lead_$bit]
+  $data_pin disconnect
+  $data_pin connect $forced
+  lappend touched_nets $data
+  if {$value} {
+    add_cell OR2x2_ASAP7_75t_R lead_set_$bit [list A $data B $waiting Y $forced]
+  } else {
+    add_cell AND2x2_ASAP7_75t_R lead_clear_$bit [list A $data B $not_waiting Y $forced]
+  }
+}
+set lead_clock_driver [[pin_net [dict get $registers u_refresh.lead\[0\]] CLK] getFirstOutput]
+if {[string match ICG* [[[$lead_clock_driver getInst] getMaster] getName]]} {
+  error "the lead counter is clock-gated, which this change does not cover"
 }
 puts "ECO: [llength $new_instances] cells added to $start_instances"
 
