@@ -202,18 +202,36 @@ clock-report-bad: $(LAYOUT_DIR)/rrd_redirector/3_detail_place.odb
 .PHONY: check-layout clock-report check-ir check-layout-bad clock-report-bad
 
 # HAND-OFF
-# The views that chip integration takes, gathered in one folder for each level.
+# HAND-OFF
+# The views that chip integration takes, one folder a level, from the ECO'd tile: the ECO'd
+# redirector, the frozen ordering partition and the frozen top merged with the ECO'd
+# redirector. SPEF comes at each corner from the sign-off runs, which extract them.
 HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+handoff_spef = $(foreach code,SS TT FF,$(SIGNOFF_DIR)/$(2)/parasitics/$(code).spef)
+handoff_views = $(1)/$(2).gds $(1)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib)
+
 define handoff_level
-handoff-$(1): $(LAYOUT_DIR)/$(1)/$(1).gds $(LAYOUT_DIR)/$(1)/6_final.v $(LAYOUT_DIR)/$(1)/6_final.spef \
-  $(LAYOUT_DIR)/$(1)/6_final.def $(if $(filter queich_rrd,$(1)),,$(LAYOUT_DIR)/$(1)/$(1).lef $(call flow_views,$(1)))
+handoff-$(1): $(call handoff_views,$(2),$(1)) $(3) $(call handoff_spef,$(1),$(4))
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $$^ constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(call handoff_views,$(2),$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(3) $(HANDOFF_DIR)/$(1)/$(1).v
+	$$(foreach code,SS TT FF,cp $(SIGNOFF_DIR)/$(4)/parasitics/$$(code).spef $(HANDOFF_DIR)/$(1)/$(1)_$$(code).spef &&) true
 .PHONY: handoff-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(eval $(call handoff_level,rrd_redirector,$(ECO_RESULTS),$(ECO_RESULTS)/7_eco.v,rrd_redirector_eco))
+$(eval $(call handoff_level,rrd_ordering,$(LAYOUT_DIR)/rrd_ordering,$(LAYOUT_DIR)/rrd_ordering/6_final.v,rrd_ordering))
+$(eval $(call handoff_level,queich_rrd,$(ECO_TOP_RESULTS),$(LAYOUT_DIR)/queich_rrd/6_final.v,queich_rrd_eco))
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+# The ECO database, the flat timing reports of the ECO'd tile and the sign-off reports.
+handoff-reports: $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.def
+	rm -rf $(HANDOFF_DIR)/eco $(HANDOFF_DIR)/flat_timing $(HANDOFF_DIR)/signoff
+	mkdir -p $(HANDOFF_DIR)/eco $(HANDOFF_DIR)/flat_timing $(HANDOFF_DIR)/signoff
+	cp $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.def $(ECO_CHECK_DIR)/eco_share.txt $(HANDOFF_DIR)/eco/
+	cp $(LAYOUT_DIR)/flat_eco/*_summary.txt $(LAYOUT_DIR)/flat_eco/*.rpt $(HANDOFF_DIR)/flat_timing/
+	for run in rrd_redirector_eco rrd_ordering queich_rrd_eco; do cp $(SIGNOFF_DIR)/$$run/report.json $(HANDOFF_DIR)/signoff/$$run.json; done
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-reports
+.PHONY: handoff-reports
 
 # FLAT TIMING
 # The whole tile from every level's final netlist and extracted parasitics, as sign-off wrote
