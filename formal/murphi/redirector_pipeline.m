@@ -55,7 +55,8 @@ var
   round_mask: array [Bank] of boolean;
   next_valid: boolean;
   next_bank: Bank;
-  lead: 0..REFRESH_LEAD;
+  lead: 0..REFRESH_LEAD + 1;      -- held at REFRESH_LEAD + 1 while a REFpb waits
+  next_closed: boolean;         -- next bank's duration counter held at 1
   refresh_issue_valid: boolean; -- REFpb granted last cycle
   refresh_issue_bank: Bank;
   refresh_waiting: boolean;     -- granted, no cpl_refresh yet
@@ -110,10 +111,9 @@ begin
   error "no free window entry";
 end;
 
--- The next bank counts as closed from the cycle after its choice (refresh lead).
 function bank_closed(b: Bank): boolean;
 begin
-  return closed[b] | (next_valid & next_bank = b);
+  return closed[b] | (next_closed & next_bank = b);
 end;
 
 function drain_eligible(b: Bank): boolean;
@@ -233,6 +233,7 @@ begin
   next_valid := false;
   undefine next_bank;
   lead := 0;
+  next_closed := false;
   refresh_issue_valid := false;
   undefine refresh_issue_bank;
   refresh_waiting := false;
@@ -293,11 +294,13 @@ var
   drain_in_bank: boolean;
   lead_watch: boolean;
   lead_watch_bank: Bank;
+  waiting: boolean;
 begin
   -- A command loaded in this cycle was granted in the last one, so from the second cycle
-  -- after its choice the next bank must get none.
+  -- of its lead the next bank must get none.
   lead_watch := next_valid & lead < REFRESH_LEAD;
   if lead_watch then lead_watch_bank := next_bank; endif;
+  waiting := refresh_waiting;
 
   -- CHECK STAGE
   check_valid := input_count > 0;
@@ -518,6 +521,9 @@ begin
   endif;
 
   -- REFRESH STATE
+  -- The counter hold and the lead both wait until no REFpb waits, so a bank chosen behind a
+  -- waiting REFpb stays open until its lead starts.
+  next_closed := !waiting & (next_valid | refresh_found);
   if next_valid & lead > 0 then
     lead := lead - 1;
   endif;
@@ -525,6 +531,9 @@ begin
     next_valid := true;
     next_bank := refresh_bank;
     lead := REFRESH_LEAD;
+  endif;
+  if waiting & next_valid then
+    lead := REFRESH_LEAD + 1;
   endif;
   if due then
     pending := pending + 1;
@@ -593,6 +602,12 @@ invariant "bank closed while the scheduler refreshes it"
 invariant "waiting request held exactly once"
   forall t: Tag do ghost[t] = WAITING -> holders(t) = 1 end;
 
-invariant "nothing granted to the next bank after its choice cycle"
+invariant "lead does not start while a REFpb waits"
+  (next_valid & refresh_waiting) -> (lead = REFRESH_LEAD + 1 & !next_closed);
+
+invariant "next bank closed from the start of its lead"
+  (next_valid & lead <= REFRESH_LEAD) -> bank_closed(next_bank);
+
+invariant "nothing granted to the next bank after the start of its lead"
   (next_valid & lead < REFRESH_LEAD) ->
     (!(issue_valid & issue.bank = next_bank) & !(drain_valid & !drain_cancelled & drain_data.bank = next_bank));
