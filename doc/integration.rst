@@ -44,6 +44,13 @@ Schedulers
   and within a bank it may reorder only commands that do not share an address, since
   the tile never sends two commands to one address with a write while either is in
   flight.
+- The scheduler must issue a bank's commands and that bank's REFpb in lane order, and
+  must leave at least ``REFRESH_LEAD`` cycles (4) with no command to the bank before its
+  REFpb, or the refresh erratum's own figure where that is larger. The lane already
+  keeps this spacing (the last command to the bank is on the lane at least 5 cycles
+  before its REFpb), but the redirector sees only the lane. A command can wait in the
+  scheduler's queue (49 entries) and would undo the lead if it were issued to the bank
+  just before the REFpb. The command timing at the bank is the scheduler's.
 
 
 Completion contract

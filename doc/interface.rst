@@ -8,6 +8,11 @@ pseudo-channel schedulers, and a register port. Every port except the register p
 the clocks and the resets is synchronous to the rising edge of ``clk``. The register
 port is synchronous to ``csr_clk``, which is asynchronous to ``clk``.
 
+This document describes the tile with the refresh lead ECO in its redirectors. The
+frozen tile (RTL commit d9408ff) keeps the bank chosen for the next REFpb open until its
+REFpb's grant, so a command to it can reach the lane one cycle before the REFpb, and its
+REFpb can follow the previous ``cplN_refresh`` by 4 cycles instead of 9.
+
 Budgets below are the external delays the tile is timed with, from the rising edge of
 the port's clock. Every port is driven by a BUFx2 (RVT) and loads 10 fF. Field layouts,
 the address decode, the hash and cycle counts are in *Queich-RRD specification*.
@@ -301,20 +306,26 @@ Command lanes
 - A command is in flight from the cycle it is on the lane until its completion is on
   ``cplN``. Two commands to one bank, row and column with a write on either side are
   never in flight together.
-- A bank is closed from the cycle after the redirector chooses it for the next REFpb
-  until ``REFRESH_DURATION`` cycles after ``cplN_refresh`` (*Refresh lead* in the
-  specification). With the REFpb of a bank on lane N in cycle r and its
-  ``cplN_refresh`` in cycle k, no command to that bank is on lane N from cycle r-4 to
-  cycle k + ``REFRESH_DURATION`` + 3. The last command before the REFpb is therefore at
-  least 5 cycles ahead of it, and the first command after it is on the lane in cycle
+- With the REFpb of a bank on lane N in cycle r and its ``cplN_refresh`` in cycle k,
+  the bank is closed from cycle r-6 to cycle k + ``REFRESH_DURATION`` + 1 (*Refresh
+  lead* in the specification), in every case. No command to that bank is on lane N
+  from cycle r-4 to cycle k + ``REFRESH_DURATION`` + 3. The last command before the
+  REFpb is on the lane in r-5 at the latest, and the first command after it in
   k + ``REFRESH_DURATION`` + 4 at the earliest.
-- A REFpb is on lane N at least 4 cycles after the ``cplN_refresh`` of the lane's
+- An uncontended request to that bank accepted in cycle r-11 or earlier can still reach
+  the lane before the REFpb. Every request to it accepted from r-10 on is held back
+  until it reopens.
+- The lane gives this spacing. The scheduler must keep it up to the bank
+  (*Queich-RRD integration rules*).
+- A REFpb is on lane N at least 9 cycles after the ``cplN_refresh`` of the lane's
   previous REFpb.
 - Requests to a closed bank are held back in its queue and issue in acceptance order
   after it reopens. This includes the requests to the bank chosen for the next REFpb,
   which are held back during its lead.
-- A deferred request issues within a bounded time while its bank is open and has no
-  blocking entry, because of the drain priority rule (``DRAIN_STARVE_LIMIT``).
+- A deferred request that is n-th in its bank queue reaches the lane within 160n + 2
+  cycles, as long as its bank stays open with no blocking entry and the lane has fewer
+  than ``WINDOW_DEPTH`` commands granted and not completed throughout (*Starvation
+  rule* in the specification).
 
 Completions
 -----------
@@ -411,9 +422,11 @@ Where requests meet
    * - Case
      - Outcome
    * - Two requests to one address on both ports in one cycle, either a write
-     - Both go to one lane in port order. Port 0's request is granted first and the
-       other hits its window entry, is deferred and issues only after port 0's
-       completion. They are never in flight together.
+     - Both go to one lane in port order. If their bank is open with an empty queue,
+       port 0's request is granted first and the other hits its window entry, is
+       deferred and issues only after port 0's completion. If the bank is closed or its
+       queue is not empty, both are deferred in port order, and port 1's request issues
+       only after port 0's completion. They are never in flight together.
    * - Two reads of one address on both ports in one cycle
      - Both pass (or both are deferred), port 0 first on the lane. Their completions and releases may come in
        either order unless they share an AXI ID.
@@ -432,8 +445,7 @@ Where requests meet
      - Deferred behind the queue. The bank's commands stay in acceptance order.
    * - A request to the bank chosen for the next REFpb (during the lead)
      - Deferred into the bank's queue and issued after the bank reopens, in order. Only a
-       request checked in the cycle of the choice itself can still pass, within the
-       lane rule above.
+       request accepted in r-11 or earlier can still pass, within the lane rule above.
    * - A write and then a read of one address, both to the bank in its lead
      - Both deferred in acceptance order. After the bank reopens the write issues first,
        and the read waits for the write's completion.

@@ -385,7 +385,8 @@ turns completions into outgoing tags.
      - in-flight window entries
    * - ``REFRESH_LEAD``
      - 4
-     - cycles a chosen bank is held, and closed, before its REFpb can be granted
+     - cycles from the start of a chosen bank's lead, with the bank closed, to the grant
+       of its REFpb (*Refresh lead*)
    * - ``DRAIN_STARVE_LIMIT``
      - 8
      - slots a waiting drain can lose before it outranks the checked request
@@ -420,7 +421,8 @@ In cycle t the head of the input buffer is deferred if any of these holds:
 
 - its bank is closed (see *Closed banks*),
 - its bank queue is not empty,
-- a drain of its bank is in flight (picked in t-1 and being compared in t),
+- a drain of its bank is in flight (picked in t-1 and being compared in t, or cancelled
+  in t),
 - it hits a window entry, which means same bank, row and column, an entry whose address
   is known, and a write on either side.
 
@@ -430,6 +432,10 @@ instead. A bank queue counts as full at 16 entries, or at 15 while a drain of th
 is in flight, because the drained entry keeps a claim on its slot until it has passed
 its compare. Without the second condition a rewind takes the queue over 16 entries, and
 the deferred request overwrites the slot that the rewind returns to (design review M1).
+A cancelled drain counts as in flight as well (``inflight_valid`` follows every drain
+grant). Its pick took nothing from the count, so in the cycle after the cancelled pick
+a request of that bank meets a full queue at 15 entries and stalls for that one cycle,
+which costs a cycle and loses nothing.
 
 Otherwise the request asks for the slot. If granted, it is given a window entry with its
 address known at the end of t, moves to the issue register, and loads the command
@@ -518,17 +524,42 @@ Starvation rule
 A counter counts only the slots that an eligible drain lost to a checked request. A drain
 of a closed bank, including the bank in its refresh lead, is not eligible, so its waiting
 does not count. When the counter reaches ``DRAIN_STARVE_LIMIT`` (8), the drain outranks
-the checked request for one slot (a REFpb still goes first). The counter clears whenever a drain takes a slot. With the
-rotating pick, a deferred request therefore issues within a bounded number of slots
-while other traffic passes.
+the checked request for one slot (a REFpb still goes first). The counter clears whenever
+a drain takes a slot.
+
+The bound on a deferred request's wait follows from three properties of the RTL:
+
+- In a slot with a free window entry, no REFpb and an eligible drain, either a drain is
+  granted or the counter counts up. A drain is therefore granted in at least one of
+  every 9 such slots.
+- The drain pick starts just after the last picked bank, so a bank that stays eligible
+  is picked within 16 drain grants (at most 15 other banks go first).
+- REFpb grants are at least 10 cycles apart. The next REFpb waits for ``cpl_refresh``,
+  which comes in the cycle after its REFpb is on the lane at the earliest, and then for
+  its lead of 5 cycles (*Refresh lead*).
+
+An entry that is n-th in its bank queue (n = 1 at the head) is therefore picked within
+144n slots that have a free window entry and no REFpb, counted while its bank stays
+eligible. When the window also has a free entry throughout, that is within 160n
+cycles, and a pick that passes its compare is on ``cmd_*`` two cycles later. The bound
+excludes:
+
+- cycles in which the bank is closed (its own refresh, from r-6 to
+  k + ``REFRESH_DURATION`` + 1 in the terms of *Refresh lead*), after which the count
+  starts again, because other banks' drains move the rotating start meanwhile,
+- a rewind or a deferred hit, which blocks the bank until the hit entries complete,
+  after which the count also starts again,
+- cycles with the window full, which only the scheduler's completions end.
+
+The bound is derived from the RTL. The testbench does not measure it.
 
 Refresh picker
 --------------
 
 - ``refresh_due`` is registered on entry and adds one to the pending count, which
   saturates at 15.
-- ``round_mask`` marks the banks refreshed in this round and clears once all 16 are
-  set.
+- ``round_mask`` marks the banks refreshed in this round. The grant that would set its
+  last bit clears it instead, so the mask is empty from the cycle after that grant.
 - When pending is above 0 and no next bank is held, the candidates are the banks not in
   ``round_mask`` and not closed. An idle candidate (queue count 0 and no window entry of
   that bank) is taken first, with a rotating lowest-set-bit pick. If none is idle, the
@@ -538,13 +569,18 @@ Refresh picker
   previous cycle's window. It sees an entry from the second cycle after its grant until
   the cycle after it is freed, so a drain's entry never counts while its address is
   unknown.
-- The smallest-queue search runs over two register stages, and its result is taken
-  only if that bank is still a candidate.
+- The smallest-queue search runs over two register stages, so its result in cycle c
+  comes from the candidates of c-2. It is taken only if that bank is still a candidate.
+  Over an empty candidate set the search returns no bank (``smallest_valid`` low), and
+  no forced choice is made.
 - The chosen bank is held in the next-bank register (``next_valid``, ``next_bank``)
   until its REFpb is granted, and no other bank is chosen meanwhile. The lead counter
-  loads ``REFRESH_LEAD`` in the choice cycle and counts down.
-- A REFpb is granted once the lead has expired and no earlier REFpb of this lane is
-  still waiting for ``cpl_refresh``. At the grant, pending drops by one, the bank's
+  loads ``REFRESH_LEAD`` in the choice cycle and counts down. In every cycle in which an
+  earlier REFpb of the lane waits for ``cpl_refresh``, it loads ``REFRESH_LEAD`` + 1
+  instead, so the lead starts only once none waits.
+- A REFpb is granted in the cycle in which the lead counter is 0 and no earlier REFpb of
+  this lane is still waiting for ``cpl_refresh``. It goes first in the slot, so it is
+  never granted later than that. At the grant, pending drops by one, the bank's
   ``round_mask`` bit is set, the REFpb starts to wait for ``cpl_refresh`` and the next
   bank is released.
 - A REFpb carries only its bank. It has ``cmd_refresh`` 1, ``cmd_bank`` the bank, and
@@ -552,15 +588,14 @@ Refresh picker
 - ``cpl_refresh`` is registered on entry. With a REFpb waiting, the registered pulse
   loads the bank's duration counter with ``cfg_refresh_duration``, the counter counts
   down, and the bank reopens when it reaches 0. With ``cpl_refresh`` at the pin in
-  cycle k, the first command to that bank reaches ``cmd_*`` in cycle
-  k + ``REFRESH_DURATION`` + 4 or later. Each bank has its own counter, and several
-  banks may be in their duration at once.
+  cycle k, the bank is closed up to cycle k + ``REFRESH_DURATION`` + 1, and the first
+  command to it reaches ``cmd_*`` in cycle k + ``REFRESH_DURATION`` + 4 or later. Each
+  bank has its own counter, and several banks may be in their duration at once.
 - A ``cpl_refresh`` with no REFpb waiting is ignored and not flagged.
 - The bank reopens when its own count ends, so ``REFRESH_DURATION`` must be at least
   the scheduler's own per-bank refresh time (integration rule).
 - Commands granted before a REFpb leave before it on the lane, and nothing checked or
-  drained after the cycle in which its bank was chosen reaches the bank before it
-  reopens.
+  drained after the first cycle of its bank's lead reaches the bank before it reopens.
 
 Closed banks
 ------------
@@ -573,91 +608,144 @@ A bank is closed in every cycle in which one of these holds:
 
 The duration counter of the next bank loads 1 in the cycle of its choice and in every
 cycle after it while the bank is held (``next_valid`` high and ``next_bank`` equal to
-it), up to the cycle of its REFpb's grant. The bank is therefore closed from the cycle
-after its choice. The counter runs down to 0 two cycles after the grant, when
-``wait_valid`` already holds the bank closed, and the registered ``cpl_refresh`` loads
-it with the duration as it clears ``wait_valid`` (for a duration of at least 1), so the
-bank stays closed without a gap until the duration ends. While a bank is closed, a
+it), up to the cycle of its REFpb's grant, but only in cycles in which no earlier REFpb
+of the lane waits (``wait_valid`` low). The bank is therefore closed from the cycle
+after the first cycle of its lead (*Refresh lead*). The counter runs down to 0 two
+cycles after the grant, when ``wait_valid`` already holds the bank closed, and the
+registered ``cpl_refresh`` loads it with the duration as it clears ``wait_valid`` (for
+a duration of at least 1), so the bank stays closed without a gap until the duration
+ends. While a bank is closed, a
 checked request of that bank is deferred into its queue, or stalls when the queue is
 full, its drains are not eligible, and it is no refresh candidate.
 
 Refresh lead
 ------------
 
-A refresh erratum of the memory vendor requires that no command reaches a bank in the
-cycles just before its per-bank refresh. The redirector therefore closes the next bank
-from the cycle after its choice, and diverts the requests to that bank into its
-deferred queue during the lead. For a bank b chosen in cycle t with no earlier REFpb
-waiting:
+A refresh erratum of the memory vendor requires that requests to the bank scheduled for
+refresh next are diverted a few cycles before its refresh starts. The erratum as we have
+it gives no figure, so the lead is the frozen design's ``REFRESH_LEAD``, 4 lane cycles
+(4.7 ns). A larger figure from the vendor needs a new change of that parameter.
 
-.. list-table:: Refresh lead of bank b chosen in cycle t
+The redirector closes the next bank for its lead and diverts the requests to that bank
+into its deferred queue. The lead of bank b starts in cycle s:
+
+- s = t, the cycle of b's choice, when no earlier REFpb of the lane waits in t,
+- s = k' + 2 when b is chosen while the lane's previous REFpb waits, with that REFpb's
+  ``cpl_refresh`` at the pin in k'. Until s the lead counter stays at 5 and b's duration
+  counter is not held, so b is open, and its requests and drains go on as for any open
+  bank.
+
+From s on both cases run alike.
+
+.. list-table:: Refresh lead of bank b starting in cycle s
+   :header-rows: 1
+
+   * - Cycle
+     - ``lead``
+     - Work
+   * - s
+     - 5 after a wait
+     - b chosen in s, or held since its choice behind the waiting REFpb. A checked request
+       of b can still be granted and a drain of b can still be picked, for the last time.
+   * - s+1 = r-6
+     - 4
+     - b's duration counter at 1, b closed. A checked request of b is deferred and no
+       drain of b is picked. A drain of b picked in s is compared and passes or rewinds.
+   * - s+2 = r-5
+     - 3
+     - the last cycle in which a command to b can be on ``cmd_*`` (granted or picked in s)
+   * - s+3, s+4
+     - 2, 1
+     - b closed, no command to b on the lane
+   * - s+5 = r-2
+     - 0
+     - REFpb granted, b still closed as the next bank
+   * - s+6 = r-1
+     - 
+     - REFpb in the issue register, ``wait_valid`` high with ``wait_bank`` b
+   * - s+7 = r
+     - 
+     - ``cmd_refresh`` high with ``cmd_bank`` b
+
+.. list-table:: Choice of b in cycle t while the previous REFpb waits
    :header-rows: 1
 
    * - Cycle
      - ``lead``
      - Work
    * - t
-     - 0
-     - b chosen, lead counter loaded. A checked request of b can still be granted and a
-       drain of b can still be picked, both in this cycle only.
-   * - t+1
-     - 4
-     - ``next_valid`` high, b's duration counter at 1, b closed. A checked request of b is
-       deferred and no drain of b is picked. A drain of b picked in t is compared and
-       passes or rewinds.
-   * - t+2
-     - 3
-     - the last cycle in which a command to b can be on ``cmd_*`` (granted or picked in t)
-   * - t+3, t+4
-     - 2, 1
-     - b closed, no command to b on the lane
-   * - t+5
-     - 0
-     - REFpb granted at the earliest, b still closed as the next bank
-   * - t+6
-     - 0
-     - REFpb in the issue register, ``wait_valid`` high with ``wait_bank`` b
-   * - t+7
-     - 0
-     - ``cmd_refresh`` high with ``cmd_bank`` b at the earliest
+     - 
+     - b chosen. The lead counter loads 5 instead of 4, and b's duration counter is not
+       held.
+   * - t+1 to k'+1
+     - 5
+     - b open as the next bank, its checked requests granted and its drains picked as for
+       any open bank
+   * - k'
+     - 5
+     - ``cpl_refresh`` of the previous REFpb at the pin
+   * - k'+1
+     - 5
+     - registered ``cpl_refresh``. The previous bank's duration counter loads, and
+       ``wait_valid`` clears at the end of the cycle.
+   * - k'+2 = s
+     - 5
+     - first cycle of b's lead, first row of the table above
+   * - k'+9 = r
+     - 
+     - ``cmd_refresh`` high with ``cmd_bank`` b
+
+A choice in k'+1 still falls in the wait, and its lead starts in k'+2. A choice in k'+2
+or later starts its lead at once.
 
 The rules that follow from it:
 
-- At least ``REFRESH_LEAD`` cycles (t+3 to t+6) pass with no command to b before its
-  REFpb reaches the lane, and the REFpb comes at least 5 cycles after the last command
-  to b. Seen at the lane, with the REFpb of b on ``cmd_*`` in cycle r and its
-  ``cpl_refresh`` at the pin in cycle k, no command to b is on ``cmd_*`` from cycle r-4
-  to cycle k + ``REFRESH_DURATION`` + 3.
-- When an earlier REFpb of the lane is still waiting, the REFpb of b is granted two
-  cycles after that REFpb's ``cpl_refresh`` is at the pin at the earliest, and reaches
-  ``cmd_*`` four cycles after it. The lead then lasts that much longer and b stays
-  closed throughout.
+- In every case the next bank is closed from r-6 until it reopens, and the REFpb is on
+  ``cmd_*`` exactly 7 cycles after the first cycle of the lead. Seen at the lane, with
+  the REFpb of b on ``cmd_*`` in cycle r and its ``cpl_refresh`` at the pin in cycle k,
+  no command to b is on ``cmd_*`` from cycle r-4 to cycle k + ``REFRESH_DURATION`` + 3.
+  The last command to b before its REFpb is on the lane in r-5 at the latest.
+- The redirector keeps this spacing on the lane only. A command to b can wait in the
+  scheduler's queue, so the scheduler must keep the spacing up to the bank
+  (*Integration rules*).
+- A request is checked 4 cycles after its acceptance at the earliest, so every request
+  of b accepted from r-10 on is diverted, and so is an older one still waiting for its
+  check in r-6. An uncontended request of b accepted in r-11 or earlier passes.
+- The REFpb of a bank chosen while the previous REFpb waits is on ``cmd_*`` in k'+9,
+  five cycles later than in the frozen design. Every REFpb reaches the lane at least 9
+  cycles after the previous REFpb's ``cpl_refresh``. This is small against the refresh
+  interval (``REFRESH_INTERVAL``, 207 cycles at reset).
 - The next bank does not change once it is chosen. Due pulses during the lead raise
   pending, and pending reaching ``cfg_postpone_limit`` has no effect until the REFpb is
   granted.
-- A request of b checked from t+1 on is written into b's queue at head plus count,
-  behind what the queue already holds, so the bank keeps acceptance order. A request is
-  checked 4 cycles after its acceptance at the earliest, so every request of b accepted
-  from t-3 on is diverted, and so is an older one that is still waiting for its check in
-  t+1. They issue after b reopens, as drains.
+- A request of b checked from s+1 on is written into b's queue at head plus count,
+  behind what the queue already holds, so the bank keeps acceptance order. The diverted
+  requests issue after b reopens, as drains.
 - When b's queue is full (16 entries, or 15 with a drain of b in its compare cycle), the
   head of the input buffer stalls as for any closed bank, and the input buffer, the
   dispatch buffer and the ports fill behind it until b reopens and drains.
-- A drain of b picked in t is compared in t+1 as before. If it passes, its command is on
-  ``cmd_*`` in t+2. If it hits, it rewinds to the head of b's queue and b drains again
-  only after it reopens and the hit entries have completed. A drain of b picked in t
-  while an earlier drain of b rewinds in t is cancelled as before and loads nothing.
+- A drain of b picked in s is compared in s+1 as before. If it passes, its command is on
+  ``cmd_*`` in s+2. If it hits, it rewinds to the head of b's queue and b drains again
+  only after it reopens and the hit entries have completed. A drain of b picked in s
+  while an earlier drain of b rewinds in s is cancelled as before and loads nothing.
 - A forced choice (pending at ``cfg_postpone_limit``, no idle candidate) takes the
-  candidate with the smallest queue, and that queue stops draining for the lead, the
-  REFpb's wait and its duration. Because the next bank is no candidate during its
-  lead, the two-stage smallest-queue search no longer returns the bank just granted in
-  the two cycles after its grant, so the next forced choice can follow a grant in the
-  next cycle.
-- The drains of b are not eligible from t+1, so they neither count toward
-  ``DRAIN_STARVE_LIMIT`` nor outrank a checked request. A starvation count at the limit
-  waits for another eligible drain.
-- A request of b checked from t+1 on waits for b to reopen, so the 7-cycle bound
-  does not apply to it.
+  candidate with the smallest queue, and that queue stops draining from s+1 for the
+  lead, the REFpb's wait and its duration. Because the next bank is no candidate from
+  s+1, the two-stage smallest-queue search no longer returns the bank just granted in
+  the two cycles after its grant in g, so within a round the next forced choice can come
+  in g+1.
+- After the grant in g that ends a round, no bank was a candidate in g-1 and g (every
+  other bank in ``round_mask``, the last one closed in its lead). The search returns no
+  bank in g+1 and g+2, ``round_mask`` is empty from g+1, and the next forced choice
+  comes in g+3 at the earliest. An idle choice can still come in g+1.
+- No REFpb can be granted in s. With the starvation count at ``DRAIN_STARVE_LIMIT`` in
+  s and a free window entry, a drain therefore takes the slot of s (b's drain, where b is
+  the only bank that can drain) and the count clears. From s+1 the drains of b are not
+  eligible, so they neither count toward ``DRAIN_STARVE_LIMIT`` nor outrank a checked
+  request. A count that reaches the limit in s+1 (a checked request took the slot of s
+  from an eligible drain) stays there until a drain takes a slot again.
+- A request of b checked from s+1 on waits for b to reopen, so the 7-cycle bound does
+  not apply to it.
 
 Pickers
 -------
@@ -1320,6 +1408,9 @@ In short (details and reasons in *Queich-RRD integration rules*):
 - ``rst_n`` is asserted together with the schedulers' reset.
 - Each scheduler queue holds at least ``WINDOW_DEPTH`` + 1 commands (49).
 - ``REFRESH_DURATION`` is at least the scheduler's own per-bank refresh time.
+- The scheduler issues a bank's commands and its REFpb in lane order, with at least
+  ``REFRESH_LEAD`` cycles without a command to the bank before its REFpb, or the
+  erratum's own figure where that is larger.
 - Every non-refresh command's tag returns exactly once on its own lane's ``cplN``, and
   ``cplN_refresh`` pulses once per REFpb issued.
 - Each reset lasts at least the minimum length above, with both clocks running.
@@ -1336,21 +1427,33 @@ stay as they are, so that make still rebuilds the frozen database.
 RTL change
 ----------
 
-The change is one more load of the duration counters in ``rrd_redirector_refresh.sv``.
-In the cycle of a choice, and in every cycle while the bank is held as the next bank,
-the bank's counter loads 1::
+The change has two parts in ``rrd_redirector_refresh.sv``, both at register inputs.
+The next bank's duration counter loads 1 in the cycle of its choice and in every cycle
+while the bank is held, as long as no earlier REFpb waits::
 
-   if ((choose & (choice == BANK_BITS'(b))) | (next_valid & (next_bank == BANK_BITS'(b))))
+   if (((choose & (choice == BANK_BITS'(b))) | (next_valid & (next_bank == BANK_BITS'(b)))) & ~wait_valid)
      duration[b] <= DURATION_BITS'(1);
+
+While a REFpb waits, the lead counter loads ``REFRESH_LEAD`` + 1, after the choice and
+count-down terms, so that it wins over both::
+
+   if (wait_valid)
+     lead <= LEAD_BITS'(REFRESH_LEAD + 1);
+
+Without the ``~wait_valid`` term, a bank chosen behind a waiting REFpb is closed for
+the whole wait, which has no bound (case L6). Without the second part, its lead counts
+down during the wait, and the REFpb can be granted as the wait ends, one cycle after a
+command to the bank on the lane (case L10). ``LEAD_BITS`` already holds
+``REFRESH_LEAD`` + 1.
 
 ``closed`` (``wait_valid`` with ``wait_bank``, or a counter above 0) is unchanged, and
 it already makes a checked request of the bank defer (``defer`` in
 ``rrd_redirector.sv``) and its drains ineligible (``eligible`` in
 ``rrd_redirector_queue.sv``), so nothing else changes. The bank is closed from the cycle
-after its choice, as *Closed banks* gives. It is also no refresh candidate then. No
-choice is made while ``next_valid`` is high, and the smallest-queue result is taken only
-if it is still a candidate, so its one effect there is the earlier forced choice after a
-grant (*Refresh lead*).
+after the first cycle of its lead, as *Closed banks* gives. It is also no refresh
+candidate then. No choice is made while ``next_valid`` is high, and the smallest-queue
+result is taken only if it is still a candidate, so its one effect there is the earlier
+forced choice after a grant (*Refresh lead*).
 
 The change sits in the counters, which are registers, so that the layout ECO touches
 the frozen netlist only at the counters' data pins and clock-gate enables. The same
@@ -1416,23 +1519,32 @@ The register records of the frozen and the patched synthesis are identical, and 
 the counts of clock gates, buffers and ties, so the 105 fewer cells are all in the
 combinational logic.
 
-The redirector pipeline model closes the next bank from the cycle after its choice,
-as the RTL does through the duration counter, and passes with
-the lead (``make model``, 10,378,814 states, and 309,926 at queue depth 1, where a
-request in the lead meets a full queue). A copy without the new term fails, and its
-counterexample is case L1 below.
+The patched column was measured on earlier forms of the change, before the wait
+gating, and the final patch has not yet been run for this table. The figures stay as
+they were until it is.
 
-The frozen bench does not test the lead. It passes on the frozen and the patched RTL
-alike, the mutant draw is the same in both, and no mutant falls on the new term. The
-lead's tests come as a testbench patch in ``eco/``, from the cases below.
+The redirector pipeline model follows the final change. A bank chosen behind a waiting
+REFpb stays open with its lead held, and the next bank is closed from the cycle after
+the first cycle of its lead. It passes (``make model``, 8,685,658 states, and 259,670 at
+queue depth 1, where a request in the lead meets a full queue). Copies without the
+closure, without the wait term of the counter hold, and without the held lead fail, and
+their counterexamples are cases L1, L6 and L10 below.
+
+The frozen bench does not test the lead. It passed on the frozen and the earlier patched
+RTL alike, the mutant draw was the same in both, and no mutant fell on the new term. The
+lead's tests come as a testbench patch in ``eco/``, from the cases below. It checks the
+lane rule (no command to b from r-4) on every REFpb and runs cases L1 to L9, and its
+results go into the table above once it has been run.
 
 Cases for the testbench
 -----------------------
 
-L1 is the counterexample that the redirector pipeline model gives for the frozen form
-(``formal/murphi/README.rst``). Cycle t is the choice of bank b, and the cycles are
-partition cycles as in *Refresh lead* (a request at the check in cycle c was accepted at
-the port in c-4 or earlier).
+L1, L6 and L10 are counterexamples that the redirector pipeline model gives for the
+frozen form and for two incomplete forms of the change (``formal/murphi/README.rst``).
+Cycle t is the choice of bank b, s the first cycle of its lead, r the cycle of its REFpb
+on ``cmd_*`` and k' the pin cycle of the previous REFpb's ``cpl_refresh``. The cycles
+are partition cycles as in *Refresh lead* (a request at the check in cycle c was
+accepted at the port in c-4 or earlier).
 
 .. list-table::
    :header-rows: 1
@@ -1442,12 +1554,12 @@ the port in c-4 or earlier).
      - Set-up
      - Outcome
    * - L1
-     - b idle and chosen in t, a request of b at the check in t+1
+     - b idle and chosen in t with no REFpb waiting, a request of b at the check in t+1
      - deferred in t+1, on ``cmd_*`` only after b reopens (k + ``REFRESH_DURATION`` + 4
        or later). The frozen design grants it in t+1 and puts it on the lane in t+3,
        four cycles before the REFpb.
    * - L2
-     - b idle and chosen in t, a request of b at the check in t
+     - b idle and chosen in t with no REFpb waiting, a request of b at the check in t
      - granted in t, on ``cmd_*`` in t+2, REFpb of b in t+7
    * - L3
      - forced choice of b in t while a drain of b is picked in t, once passing and once
@@ -1466,20 +1578,34 @@ the port in c-4 or earlier).
        the read issues only after the write's completion (it rewinds if it is drained
        while the write is in flight). They are never in flight together.
    * - L6
-     - b chosen in t while the previous REFpb of the lane waits, its ``cpl_refresh`` at
-       the pin in k'
-     - REFpb of b on ``cmd_*`` in max(t+7, k'+4) at the earliest. b is closed from t+1
-       throughout.
+     - b chosen in t while the previous REFpb of the lane waits, a request of b at the
+       check in every cycle from t+1 to k'+3
+     - b stays open until k'+2, so the requests checked up to k'+2 are granted (the last
+       on ``cmd_*`` in k'+4 = r-5), and the one checked in k'+3 is deferred. REFpb of b on
+       ``cmd_*`` in k'+9, b closed from k'+3 = r-6. A counter hold without the
+       ``~wait_valid`` term closes b from t+1 for the whole wait.
    * - L7
-     - refreshes postponed to ``cfg_postpone_limit``, further due pulses in the lead
+     - refreshes postponed to ``cfg_postpone_limit``, further due pulses in the lead, no
+       idle bank
      - the next bank does not change. After its grant in g, the next forced choice can
-       come in g+1.
+       come in g+1 within a round, and in g+3 at the earliest after the grant that ends
+       a round.
    * - L8
-     - starvation count at ``DRAIN_STARVE_LIMIT`` with b the only bank that can drain,
-       then b chosen
-     - b's drains stop from t+1, checked requests take the slots, and the count stays at
-       the limit until a drain takes a slot again
+     - b the only bank that can drain, chosen in t with no REFpb waiting, once with the
+       starvation count at ``DRAIN_STARVE_LIMIT`` in t and once one below it with a
+       checked request in t
+     - at the limit, b's drain takes the slot of t (on ``cmd_*`` in t+2 if its compare
+       passes) and the count clears. One below, the checked request takes the slot, the
+       count reaches the limit in t+1 and stays there while b is closed, and b's drains
+       resume after it reopens.
    * - L9
-     - uncontended requests to banks neither closed nor next, and to b in its lead
+     - uncontended requests to banks neither closed nor next, and to b checked from r-6
+       on
      - the first reach the lane 6 cycles after acceptance (at most 7). The second wait
        for b to reopen and do not count toward the bound.
+   * - L10
+     - b chosen in t, at least 4 cycles before the previous REFpb's wait ends, a request
+       of b at the check in k'+1
+     - granted, on ``cmd_*`` in k'+3 = r-6. REFpb of b in k'+9. A lead counter that
+       counts down during the wait grants the REFpb in k'+2 and puts it on ``cmd_*`` in
+       k'+4, one cycle after the command.
