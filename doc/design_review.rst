@@ -180,3 +180,121 @@ command to a closed bank, scheduler queue never above ``WINDOW_DEPTH`` + 1).
        in flight.
      - ``redirector_pipeline_queue1`` (``make model``), which passes with the rule.
        ``limits`` fills a bank queue, planned: a rewind at a full queue in the bench.
+
+
+Refresh lead
+============
+
+The refresh lead, taken as an ECO after the freeze, got the same kind of review from the
+requirements, the specification and the interface alone. E1 to E11 are its findings.
+The fixes are in the specification, the interface, the integration rules and the final
+RTL change (``eco/refresh_lead_rtl.patch``). The lead's own bench runs come as a
+testbench patch in ``eco/``, which is not part of the build yet, so the rows that rest
+on it are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - A command to b granted in the cycle of b's choice waits in the scheduler's queue
+       (49 deep), and the scheduler may issue it to the bank just before the REFpb. The
+       lead held on the lane does not reach the bank.
+     - high
+     - Integration rule: the scheduler issues a bank's commands and its REFpb in lane
+       order, with at least ``REFRESH_LEAD`` cycles without a command to the bank before
+       its REFpb, or the erratum's figure where larger. The redirector sees only the
+       lane, and the command timing at the bank is the scheduler's. Granting the REFpb
+       only after the bank's commands complete was not taken, because it changes the
+       REFpb timing and the refresh budget and moves the change out of the counters'
+       inputs.
+     - open: the rule binds the scheduler, and no test of ours checks it
+   * - E2
+     - b chosen while the previous REFpb waits (L6) was closed from the choice for the
+       whole wait, 62 cycles in the worked case, so the exclusion from the 7-cycle bound
+       had no limit.
+     - high
+     - RTL: the counter hold waits until no REFpb waits, and the lead counter loads
+       ``REFRESH_LEAD`` + 1 while one waits. The lead starts once none waits, and the bank
+       is closed from r-6 in every case (cases L6 and L10).
+     - ``redirector_pipeline`` (``make model``), whose copies without either part fail
+       (L6, L10). Bench runs of L6 and L10 open.
+   * - E3
+     - ``REFRESH_LEAD`` = 4 had no stated source, while the erratum asks for "a few
+       cycles".
+     - medium
+     - The specification states that the erratum as we have it gives no figure, that the
+       lead is the frozen design's ``REFRESH_LEAD`` (4 cycles, 4.7 ns), and that a larger
+       figure from the vendor needs a new change of the parameter.
+     - none needed, a statement of source
+   * - E4
+     - The start of the closure depended on the choice cycle, which the ports do not
+       show.
+     - medium
+     - Resolved with E2. The interface gives the closure from r-6, the lane rule from
+       r-4, and the acceptance cycles (r-11 can pass, r-10 on is held back).
+     - open: the testbench patch's lane check
+   * - E5
+     - The ECO's evidence did not exercise the change (the frozen bench passes on both
+       RTLs), and the interface did not say which design it describes.
+     - medium
+     - The interface describes the ECO'd tile and gives the frozen tile's difference in
+       one sentence. The testbench patch checks the r-4 rule on every REFpb and runs L1
+       to L9, and its results go into the specification's results table once run.
+     - open: the testbench patch
+   * - E6
+     - L8 with the starvation count at the limit in t: b's drain is still eligible in t
+       and outranks the checked request, which contradicted L8's outcome.
+     - medium
+     - L8 now has both cases. At the limit in t, b's drain takes the slot of t and the
+       count clears. One below, the count reaches the limit in t+1 and waits there while
+       b is closed.
+     - open: L8 in the testbench patch
+   * - E7
+     - The starvation rule gave no figure for the wait of a deferred request.
+     - medium
+     - Bound derived from the RTL: an entry n-th in its bank queue is picked within
+       144n slots that have a free window entry and no REFpb, and within 160n cycles
+       with a free window entry throughout, while its bank stays eligible. The
+       exclusions are listed in *Starvation rule*.
+     - open: derived only. The redirector pipeline model has no liveness check, and no
+       bench run measures the bound.
+   * - E8
+     - The smallest-queue search over an empty candidate set at a round's end, and L7's
+       outcome at a round boundary, were not given.
+     - medium
+     - The search returns no bank over an empty set (``smallest_valid`` low).
+       ``round_mask`` is empty from the cycle after the grant that ends a round, and the
+       next forced choice comes in g+3 at the earliest (g+1 within a round, and for an
+       idle choice).
+     - open: L7 in the testbench patch
+   * - E9
+     - Interface: the row for a same-address pair on both ports assumed that port 0's
+       request is granted, and left out a closed bank or a non-empty queue.
+     - low
+     - Row extended: both are deferred in port order, and port 1's request issues after
+       port 0's completion.
+     - lane assertion of every bench run (no two commands to one address with a write
+       in flight). The pair at a closed bank is not a directed case.
+   * - E10
+     - Interface: "closed until ``REFRESH_DURATION`` cycles after ``cplN_refresh``" was
+       off by up to two cycles.
+     - low
+     - Given in lane terms: closed up to k + ``REFRESH_DURATION`` + 1, first command on
+       the lane in k + ``REFRESH_DURATION`` + 4 at the earliest.
+     - ``refresh``, whose scheduler model fails a command before
+       k + ``REFRESH_DURATION`` + 4
+   * - E11
+     - It was not said whether a cancelled drain counts as in flight for the 15-entry
+       full rule.
+     - low
+     - It does, since ``inflight_valid`` follows every drain grant. The queue counts as
+       full at 15 in the cycle after a cancelled pick, which costs one cycle and loses
+       nothing. Stated in *Check*.
+     - ``redirector_pipeline_queue1`` (``make model``), whose full test counts a
+       cancelled drain in the same way
