@@ -338,7 +338,7 @@ picker-bad: picker
 netlist-checks-bad: build/scan/rrd_redirector.placed.v
 	$(MAKE) scan-flush-bad xstate-bad FINAL_NETLIST_rrd_redirector=$<
 
-ci: bench picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+ci: bench bench-eco picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
   check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth
