@@ -101,3 +101,12 @@ $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL)_fast.lib: $(subst %,fast,$(eco_top_view_inp
 
 eco-top-views: $(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_RESULTS)/$(FLOW_TOP_LEVEL)_$(corner).lib)
 .PHONY: eco-top-views
+
+# PICTURE
+$(IMAGE_DIR)/$(ECO_LEVEL)_eco_routed.png: $(ECO_RESULTS)/7_eco.def $(call stamp,flow/image.tcl)
+	$(eco_env) FLOW_IMAGE=$(abspath $(ECO_RESULTS))/routed_full.png FLOW_IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen; \
+	  $(LAYOUT_VIEWER) -no_init -no_splash -exit $(abspath flow/image.tcl) > $(ECO_RESULTS)/logs/image.log 2>&1
+	$(IMAGE_SCALER) $(ECO_RESULTS)/routed_full.png -resize 640x -colors 64 $@
+
+eco-image: $(IMAGE_DIR)/$(ECO_LEVEL)_eco_routed.png
+.PHONY: eco-image
