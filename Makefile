@@ -310,15 +310,20 @@ scan-flush-eco xstate-eco: %-eco: $(ECO_RESULTS)/7_eco.v
 signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py --def $< --out $@
 
-# The layouts come first as one step, so that make -jN builds the two partitions side by side;
-# the signoff runs then follow one at a time.
+# The layouts come first, the partitions side by side under make -jN, then the top in a make
+# of its own: the top's synthesis reads the partitions' views only where they exist when make
+# starts, and without them its netlist is not the one the layout is built from. The signoff
+# runs then follow one at a time, and the ECO's steps after the frozen design's.
+partition-layouts: $(foreach p,$(PARTITIONS),$(LAYOUT_DIR)/$(p)/$(p).gds abstract-$(p))
 layouts: $(foreach level,$(LEVELS),$(LAYOUT_DIR)/$(level)/$(level).gds) signoff/queich_rrd.power.toml
+.PHONY: partition-layouts layouts
 
-SIGNOFF_STEPS := layouts signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
-  check-layout clock-report check-ir scan-flush xstate flat-timing \
-  eco-layouts signoff-rrd_redirector_eco signoff-queich_rrd_eco eco-share scan-flush-eco xstate-eco flat-timing-eco
+SIGNOFF_STEPS := partition-layouts layouts signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
+  check-layout clock-report check-ir scan-flush xstate flat-timing
+ECO_SIGNOFF_STEPS := eco-layouts signoff-rrd_redirector_eco signoff-queich_rrd_eco eco-share scan-flush-eco \
+  xstate-eco flat-timing-eco
 signoff:
-	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
+	status=0; for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
