@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=order",
       "+test=hazard",
-      "+test=refresh",
+      "+test=refresh,refresh_lead",
       "+test=refresh_pick",
       "+test=drain",
       "+test=limits",

@@ -24,6 +24,12 @@ def main():
     for key in ("files", "inc", "data"):
         design["bench"][key] = [moved(path, args.source) for path in design["bench"][key]]
 
+    # The lead's runs join the refresh run, since the bench holds at most 12 runs.
+    plusargs = design["bench"]["plusargs"]
+    if "+test=refresh" not in plusargs:
+        raise SystemExit(f"{args.design}: no +test=refresh run to join the lead's runs to")
+    plusargs[plusargs.index("+test=refresh")] = "+test=refresh,refresh_lead"
+
     with open(args.out, "w") as handle:
         handle.write(json.dumps(design, indent=2) + "\n")
 
