@@ -188,9 +188,9 @@ Refresh lead
 The refresh lead, taken as an ECO after the freeze, got the same kind of review from the
 requirements, the specification and the interface alone. E1 to E11 are its findings.
 The fixes are in the specification, the interface, the integration rules and the final
-RTL change (``eco/refresh_lead_rtl.patch``). The lead's own bench runs come as a
-testbench patch in ``eco/``, which is not part of the build yet, so the rows that rest
-on it are marked open.
+RTL change (``eco/refresh_lead_rtl.patch``). The lead's own bench runs are the
+testbench patch ``eco/refresh_lead_tb.patch``, run as ``refresh_lead`` together with the
+refresh run on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ on it are marked open.
        ``REFRESH_LEAD`` + 1 while one waits. The lead starts once none waits, and the bank
        is closed from r-6 in every case (cases L6 and L10).
      - ``redirector_pipeline`` (``make model``), whose copies without either part fail
-       (L6, L10). Bench runs of L6 and L10 open.
+       (L6, L10); bench ``refresh_lead`` (``lead_forced``: L6, L7, L10)
    * - E3
      - ``REFRESH_LEAD`` = 4 had no stated source, while the erratum asks for "a few
        cycles".
@@ -238,7 +238,8 @@ on it are marked open.
      - medium
      - Resolved with E2. The interface gives the closure from r-6, the lane rule from
        r-4, and the acceptance cycles (r-11 can pass, r-10 on is held back).
-     - open: the testbench patch's lane check
+     - bench: the lead-window and REFpb-spacing monitors in every run, and
+       ``lead_divert`` (arrival offsets -6 to +1 on all four lanes)
    * - E5
      - The ECO's evidence did not exercise the change (the frozen bench passes on both
        RTLs), and the interface did not say which design it describes.
@@ -246,7 +247,8 @@ on it are marked open.
      - The interface describes the ECO'd tile and gives the frozen tile's difference in
        one sentence. The testbench patch checks the r-4 rule on every REFpb and runs L1
        to L9, and its results go into the specification's results table once run.
-     - open: the testbench patch
+     - bench ``refresh_lead`` (L1 to L10) and the monitors in every run, which fail on the
+       frozen RTL in every lead case
    * - E6
      - L8 with the starvation count at the limit in t: b's drain is still eligible in t
        and outranks the checked request, which contradicted L8's outcome.
@@ -254,7 +256,7 @@ on it are marked open.
      - L8 now has both cases. At the limit in t, b's drain takes the slot of t and the
        count clears. One below, the count reaches the limit in t+1 and waits there while
        b is closed.
-     - open: L8 in the testbench patch
+     - bench ``refresh_lead`` (``lead_starve``, both cases)
    * - E7
      - The starvation rule gave no figure for the wait of a deferred request.
      - medium
@@ -272,7 +274,9 @@ on it are marked open.
        ``round_mask`` is empty from the cycle after the grant that ends a round, and the
        next forced choice comes in g+3 at the earliest (g+1 within a round, and for an
        idle choice).
-     - open: L7 in the testbench patch
+     - bench ``refresh_lead`` (``lead_forced``). The g+1 and g+3 choices cannot be told
+       apart at the ports, because a choice after a grant falls in that REFpb's wait; the
+       run checks the k'+9 spacing and that the next bank does not change.
    * - E9
      - Interface: the row for a same-address pair on both ports assumed that port 0's
        request is granted, and left out a closed bank or a non-empty queue.

@@ -1493,35 +1493,30 @@ Results on the patched RTL
      - Patched
    * - Cells after synthesis (flops, clock gates)
      - 15,925 (2,585, 105)
-     - 15,820 (2,585, 105)
+     - 15,784 (2,585, 105)
    * - Synthesis area estimate
      - 3,035.4 um²
-     - 3,031.3 um²
+     - 3,028.7 um²
    * - Bench runs passing
      - 12 of 12
-     - 12 of 12
+     - 12 of 12, the refresh run with ``refresh_lead``
    * - Lines, branches covered
      - 100%, 100%
-     - 100% (337), 100% (91)
+     - 100%, 100%
    * - Mutants caught, all and control
      - 28 of 30, 20 of 20
-     - 28 of 30, 20 of 20
+     - 30 of 30, 20 of 20
    * - ``requests_per_kcycle``, ``releases_per_kcycle``, ``pass_latency_cycles``
      - 1,950, 1,907, 6
      - 1,955, 1,913, 6
 
 The frozen figures are from the whole sign-off run of the frozen database, and the
-patched ones from ``make synth-eco`` and ``make bench-eco``. A second ``make bench-eco``
-on a busy machine gave the same figures except one control mutant (the reset term of a
-window entry's clock-gate enable, which the other runs prove equivalent). Its proof did
-not finish in time, so it counted as a survivor, and control mutants stood at 19 of 20.
-The register records of the frozen and the patched synthesis are identical, and so are
-the counts of clock gates, buffers and ties, so the 105 fewer cells are all in the
-combinational logic.
-
-The patched column was measured on earlier forms of the change, before the wait
-gating, and the final patch has not yet been run for this table. The figures stay as
-they were until it is.
+patched ones from ``make synth-eco`` and ``make bench-eco`` on the final patches (RTL and
+testbench). The register records of the frozen and the patched synthesis are identical,
+and so are the counts of clock gates, buffers and ties, so the 141 fewer cells are all in
+the combinational logic. An earlier ``make bench-eco`` on a busy machine, on an earlier
+form of the change, counted one control mutant (the reset term of a window entry's
+clock-gate enable) as a survivor because its proof did not finish in time.
 
 The redirector pipeline model follows the final change. A bank chosen behind a waiting
 REFpb stays open with its lead held, and the next bank is closed from the cycle after
@@ -1530,11 +1525,13 @@ queue depth 1, where a request in the lead meets a full queue). Copies without t
 closure, without the wait term of the counter hold, and without the held lead fail, and
 their counterexamples are cases L1, L6 and L10 below.
 
-The frozen bench does not test the lead. It passed on the frozen and the earlier patched
-RTL alike, the mutant draw was the same in both, and no mutant fell on the new term. The
-lead's tests come as a testbench patch in ``eco/``, from the cases below. It checks the
-lane rule (no command to b from r-4) on every REFpb and runs cases L1 to L9, and its
-results go into the table above once it has been run.
+The frozen bench does not test the lead: it passed on the frozen and the patched RTL
+alike. The lead's tests are the testbench patch ``eco/refresh_lead_tb.patch``. Every run
+checks that no command reaches a bank in the 4 cycles before its REFpb and that a REFpb
+follows the previous ``cpl_refresh`` by 9 cycles or more, and the run ``refresh_lead``,
+joined to the refresh run because the bench holds at most 12 runs, covers cases L1 to
+L10. On the frozen RTL, 10 of the 12 runs and every lead case fail. The new runs also
+catch the two mutants that the frozen bench left alive.
 
 Cases for the testbench
 -----------------------
