@@ -164,8 +164,8 @@ about 200 ps between corners.
 For the chip's tree the tile is one clock sink, placed 48 times. Each tile port should get
 its clock with the tile's own insertion (about 490 ps at SS, 290 ps at FF) taken as a
 delay already inside the sink, so that the chip balances the tiles against the PHY and
-scheduler registers that they talk to. A Liberty view of the tile would give that insertion as its
-clock tree path (a view of the whole tile is not yet part of the hand-off). Paths between a tile and a neighbour share only the chip's tree, so the
+scheduler registers that they talk to. The tile's Liberty view (``make handoff``) gives that insertion as its
+clock tree path. Paths between a tile and a neighbour share only the chip's tree, so the
 tile's 490 ps is uncommon path for on-chip variation: at 5% it costs about 25 ps of each
 interface path's cycle at SS, which the chip's budgets for the tile ports must allow.
 Across the 48 tiles the chip's tree needs only to match the tiles' port arrivals to the
@@ -175,11 +175,52 @@ inside the tile.
 Hand-off views
 ==============
 
-``make handoff`` gathers, for each level, the GDS, the routed DEF, the final netlist, its
-extracted SPEF (one rule set serves every corner in ASAP7) and the functional and shift
-constraints. The partitions also get their LEF and one Liberty view per corner (slow,
-typical, fast), each written in a session with only that corner loaded and without the
-port drivers, so that the top does not count a driver's delay twice.
+``make handoff`` gathers the tile as released, with the refresh lead ECO, in
+``build/handoff/``. It needs the layouts and the sign-off runs of ``make signoff``, whose
+SPEF files it takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Views
+     - Made by
+   * - ``rrd_redirector``
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, functional and
+       shift SDC
+     - the ECO stage (``make eco-route``, ``eco-gds``, ``eco-views``) on the frozen routed
+       database, SPEF from the ``rrd_redirector_eco`` sign-off run
+   * - ``rrd_ordering``
+     - the same
+     - the frozen flow, SPEF from the ``rrd_ordering`` sign-off run
+   * - ``queich_rrd``
+     - the same, for the whole tile
+     - the frozen top's database, its GDS merged again with the ECO'd redirector
+       (``eco-top-gds``) and its views written with the ECO'd redirector's views below it
+       (``eco-top-views``), SPEF from the ``queich_rrd_eco`` sign-off run
+   * - ``eco``
+     - the ECO database (``7_eco.odb`` and its DEF) and the ECO's measure
+     - ``make eco-route``, ``make eco-share``
+   * - ``flat_timing``
+     - summaries and worst paths of the ECO'd tile, both modes, SS and FF
+     - ``make flat-timing-eco``
+   * - ``signoff``
+     - the sign-off reports of the three runs above
+     - ``make signoff``
+
+Every Liberty view is written in a session with only its corner loaded and without the
+input drivers, so that a level above does not count a driver's delay twice. The
+partitions' views come from the flow's constraints, and the tile's from its functional
+constraints. ASAP7 has one extraction rule set, so the three SPEF files of a level differ
+only where sign-off's extraction does. The per-partition budgets are the partitions'
+functional SDC files in their folders (their port delays), which sign-off holds with the
+``[[timing.port]]`` entries of ``signoff/rrd_redirector.toml`` and
+``signoff/rrd_ordering.toml``.
+
+The SRAMs have a typical timing view only, which every corner reads with a 10% derate.
+Every slack, view and flat timing figure on a path through an SRAM, and the SRAMs' power
+and drop, are therefore estimates, and so are the Liberty views of both partitions and of
+the tile on their SRAM-bound arcs.
 
 - The partitions are built to a common mean register insertion of 240 ps at the slow
   corner (236.5 ps and 237.7 ps at the tree stage, 253 ps each on the routed layouts with
