@@ -48,3 +48,20 @@ rrd_redirector,setup_slack_ns,0.058531
 rrd_redirector,synth_cells,15925
 rrd_redirector,timed_endpoints,11098
 rrd_redirector,wire_length_um,120945
+rrd_redirector_eco,bench_cycles,10988
+rrd_redirector_eco,bench_pass_latency_cycles,6
+rrd_redirector_eco,bench_releases_per_kcycle,1913
+rrd_redirector_eco,bench_requests_per_kcycle,1955
+rrd_redirector_eco,cell_area_um2,2542.82
+rrd_redirector_eco,core_area_um2,5531.54
+rrd_redirector_eco,die_area_um2,5878.66
+rrd_redirector_eco,eco_changed_cells,282
+rrd_redirector_eco,excepted_endpoints,0
+rrd_redirector_eco,exceptions,2
+rrd_redirector_eco,hold_slack_ns,0.012455
+rrd_redirector_eco,period_ns,1.176
+rrd_redirector_eco,power_mw,29.7364
+rrd_redirector_eco,setup_slack_ns,0.056576
+rrd_redirector_eco,synth_cells,15784
+rrd_redirector_eco,timed_endpoints,11098
+rrd_redirector_eco,wire_length_um,123306
