@@ -25,3 +25,12 @@
 | 2026-12-25 | first_full_pass | queich_rrd | whole sign-off, run 1 (commit 423febf): FAIL equiv, rtl, structure, ir (8.3%) | +76.4 | 0 | +10.8 | 0 | 0 | 9,243 synthesized | |
 | 2026-12-25 | first_full_pass | queich_rrd | whole sign-off, run 3 (layout of commit f8dea9e): PASS | +78.1 | 0 | +12.0 | 0 | 0 | 16,116 placed | 2,166 cells |
 | 2026-12-25 | first_full_pass | all levels | flat timing, both modes, SS and FF (f8dea9e) | +59.5 | 0 | +10.7 | | | | |
+| 2026-12-25 | clean_signoff | all levels | make signoff, clean checkout of 102050b: FAIL in the layouts step (the top's first route came from a netlist synthesized before the partitions' views existed; 348 shorts stopped extraction); the later steps rebuilt the top and gave SIGNOFF PASS at every level, own checks and flat timing pass | +58.5 / +59.7 / +78.1 | 0 | +10.7 / +15.0 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 placed | 2,517 / 8,824 / 2,131 cells |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector | ECO, counter held from next_valid (closes a cycle late; dropped) | +51.5 | 0 | +11.0 | 0 | 0 | 182 added, 1.72% changed | |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector | ECO with the choice cycle, repair margins 10/10 ps | +10.6 | 0 | +15.6 | 0 | 0 | 203 added | |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector | ECO, repair margins 45/10 ps: 223 hold buffers, over 3% | +49.7 | 0 | +15.1 | 0 | 0 | 426 added, 4.75% changed | |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector | ECO, repair margins 45/5 ps | +50.3 | 0 | +12.6 | 0 | 0 | 221 added, 2.30% changed | |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector | ECO, final (lead starts once no REFpb waits) | +46.2 | 0 | +12.6 | 0 | 0 | 228 added, 2.39% changed | |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector_eco | whole sign-off, work tree (commit bc119c0, bench without the lead's runs): FAIL record only (no row yet) | +56.6 | 0 | +12.5 | 0 | 0 | 18,288 placed | 2,543 cells |
+| 2026-12-25 | clean_signoff | all levels | make signoff, clean checkout of bc119c0 (ECO steps left out): PASS at every level, own checks and flat timing pass, 133 min | +58.5 / +59.7 / +78.1 | 0 | +10.7 / +15.0 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 placed | 2,517 / 8,824 / 2,131 cells |
+| 2026-12-25 | clean_signoff | all levels | flat timing, both modes, SS and FF (clean run of bc119c0) | +59.5 | 0 | +10.7 | | | | |
