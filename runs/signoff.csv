@@ -16,6 +16,23 @@ queich_rrd,setup_slack_ns,0.078083
 queich_rrd,synth_cells,9243
 queich_rrd,timed_endpoints,9546
 queich_rrd,wire_length_um,157208
+queich_rrd_eco,bench_cycles,10988
+queich_rrd_eco,bench_pass_latency_cycles,6
+queich_rrd_eco,bench_releases_per_kcycle,1913
+queich_rrd_eco,bench_requests_per_kcycle,1955
+queich_rrd_eco,cell_area_um2,2131.28
+queich_rrd_eco,core_area_um2,78460.5
+queich_rrd_eco,die_area_um2,79834.9
+queich_rrd_eco,excepted_endpoints,1436
+queich_rrd_eco,exceptions,14
+queich_rrd_eco,hold_slack_ns,0.01202
+queich_rrd_eco,max_delays_ns,1.176
+queich_rrd_eco,period_ns,1.176
+queich_rrd_eco,power_mw,167.57
+queich_rrd_eco,setup_slack_ns,0.078083
+queich_rrd_eco,synth_cells,9243
+queich_rrd_eco,timed_endpoints,9546
+queich_rrd_eco,wire_length_um,157208
 rrd_ordering,bench_cycles,10987
 rrd_ordering,bench_pass_latency_cycles,6
 rrd_ordering,bench_releases_per_kcycle,1907

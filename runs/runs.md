@@ -34,3 +34,7 @@
 | 2026-12-25 | refresh_lead_eco | rrd_redirector_eco | whole sign-off, work tree (commit bc119c0, bench without the lead's runs): FAIL record only (no row yet) | +56.6 | 0 | +12.5 | 0 | 0 | 18,288 placed | 2,543 cells |
 | 2026-12-25 | clean_signoff | all levels | make signoff, clean checkout of bc119c0 (ECO steps left out): PASS at every level, own checks and flat timing pass, 133 min | +58.5 / +59.7 / +78.1 | 0 | +10.7 / +15.0 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 placed | 2,517 / 8,824 / 2,131 cells |
 | 2026-12-25 | clean_signoff | all levels | flat timing, both modes, SS and FF (clean run of bc119c0) | +59.5 | 0 | +10.7 | | | | |
+| 2026-12-25 | refresh_lead_eco | rrd_redirector_eco | whole sign-off with --record, work tree (commit f5d8974): PASS | +56.6 | 0 | +12.5 | 0 | 0 | 18,288 placed, 282 changed in sign-off's count | 2,543 cells |
+| 2026-12-25 | refresh_lead_eco | queich_rrd_eco | whole sign-off, work tree (commit f5d8974): FAIL frozen only, the start was the final DEF itself | +78.1 | 0 | +12.0 | 0 | 0 | 16,116 placed | 2,131 cells |
+| 2026-12-25 | refresh_lead_eco | all levels | flat timing of the ECO'd tile, both modes, SS and FF (commit f5d8974) | +55.6 | 0 | +12.0 | | | | |
+| 2026-12-25 | refresh_lead_eco | queich_rrd_eco | whole sign-off with --record, work tree (commit cafe053): PASS, levels accepts rrd_redirector_eco | +78.1 | 0 | +12.0 | 0 | 0 | 16,116 placed | 2,131 cells |
