@@ -57,7 +57,10 @@ and ran in the work tree (``runs/2026-12-25_refresh_lead_eco.rst``).
      - setup +59.5 ps (ordering, functional, SS), hold +10.7 ps (redirector, FF), equal
        to ``runs/flat/``
 
-Run 1 put ``partition-layouts`` and the top's layout in one make; run 2's first two steps
+The layout pictures in ``doc/images/`` were drawn from this run's build
+(``make layout-images``).
+
+Run 1 put the partitions' and the top's layouts in one make; run 2's first two steps
 built the partitions side by side, then the top from a netlist synthesized with their
 views, in one pass.
 
