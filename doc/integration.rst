@@ -177,7 +177,8 @@ Hand-off views
 
 ``make handoff`` gathers the tile as released, with the refresh lead ECO, in
 ``build/handoff/``. It needs the layouts and the sign-off runs of ``make signoff``, whose
-SPEF files it takes.
+SPEF files it takes. Release 1.0 was gathered from the build of its release run (commit
+3b3d6d8), and ``runs/2026-12-25_release_1_0.rst`` lists every file with its SHA-256.
 
 .. list-table::
    :header-rows: 1

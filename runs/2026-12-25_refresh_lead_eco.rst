@@ -134,5 +134,6 @@ Flat timing of the ECO'd tile (``make flat-timing-eco``, ``runs/flat_eco/``): se
 +10.7 ps for the frozen tile. The scan flush through every chain and the four-state run
 pass on the ECO'd netlists.
 
-Not run: ``make signoff`` with the ECO's steps from a clean checkout, and ``signoff run
---release``.
+Not run here: ``make signoff`` with the ECO's steps from a clean checkout, and ``signoff
+run --release``. Both ran later, in the release run (``runs/2026-12-25_release_1_0.rst``),
+and gave the same figures.
