@@ -41,3 +41,4 @@
 | 2026-12-25 | release_1_0 | all levels | make signoff with --release and --record, clean checkout of 3b3d6d8: refused at every level (signoff records in a run of its own); layouts built, steps that read sign-off reports failed | | | | | | | |
 | 2026-12-25 | release_1_0 | all levels | make signoff with --release, clean checkout of 3b3d6d8: SIGNOFF PASS at rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco and queich_rrd_eco, own checks, eco-share and flat timing pass, 126 min | +58.5 / +59.7 / +78.1 / +56.6 / +78.1 | 0 | +10.7 / +15.0 / +12.0 / +12.5 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 / 18,288 / 16,116 placed | 2,517 / 8,824 / 2,131 / 2,543 / 2,131 cells |
 | 2026-12-25 | release_1_0 | all levels | flat timing, frozen and ECO'd tile, both modes, SS and FF (release run) | +59.5 / +55.6 | 0 | +10.7 / +12.0 | | | | |
+| 2026-12-25 | release_1_0 | all levels | make signoff with --record, clean checkout of 3b3d6d8: SIGNOFF PASS at all five runs, own checks, eco-share and flat timing pass, runs/signoff.csv written unchanged, 118 min | +58.5 / +59.7 / +78.1 / +56.6 / +78.1 | 0 | +10.7 / +15.0 / +12.0 / +12.5 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 / 18,288 / 16,116 placed | 2,517 / 8,824 / 2,131 / 2,543 / 2,131 cells |
