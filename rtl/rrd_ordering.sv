@@ -61,7 +61,7 @@ module rrd_ordering
   logic [TAGS-1:0] blocked;                    // behind an older tag of its ID, or in the chain
   logic [TAGS-1:0] link_valid;
   logic [TAGS-1:0][TAG_BITS-1:0] link;        // next tag of the same ID
-  logic [TAGS-1:0][TAG_BITS-1:0] link_inverted;
+  logic [TAGS-1:0][TAG_BITS-1:0] link_bar;    // read side of link
 
   logic [IDS-1:0]  tail_valid;
   logic [IDS-1:0]  tail_valid_inverted;
@@ -91,17 +91,18 @@ module rrd_ordering
 
   // Release stage registers, declared early because allocation compares against them.
   logic [1:0] retire_valid;                    // released in the previous cycle
+  logic [1:0] retire_linked;                   // a successor was known at the release
   tag_t       retire_tag [2];
 
-  // Tag decoders are built from an 8-way and a 64-way one-hot, so that the several decoders
+  // Tag decoders are built from a 16-way and a 32-way one-hot, so that the several decoders
   // that meet at one tag's flop merge into AND-OR cells.
   function automatic logic [TAGS-1:0] decode(input logic valid, input tag_t tag);
-    logic [7:0]  high;
-    logic [63:0] low;
-    high = valid ? 8'd1 << tag[8:6] : 8'd0;
-    low = 64'd1 << tag[5:0];
+    logic [15:0] high;
+    logic [31:0] low;
+    high = valid ? 16'd1 << tag[8:5] : 16'd0;
+    low = 32'd1 << tag[4:0];
     for (int t = 0; t < TAGS; t++) begin
-      decode[t] = high[t / 64] & low[t % 64];
+      decode[t] = high[t / 32] & low[t % 32];
     end
   endfunction
 
@@ -236,7 +237,7 @@ module rrd_ordering
       .clk             (clk),
       .rst_n           (rst_n),
       .ready           (ready[k*SRAM_TAGS +: SRAM_TAGS]),
-      .link            (link[k*SRAM_TAGS +: SRAM_TAGS]),
+      .link_bar        (link_bar[k*SRAM_TAGS +: SRAM_TAGS]),
       .link_valid      (link_valid[k*SRAM_TAGS +: SRAM_TAGS]),
       .consume         (head_consume[k]),
       .fix             (head_fix[k]),
@@ -288,6 +289,7 @@ module rrd_ordering
   logic                 release_b;
   logic                 c_valid;
   tag_t                 c_tag;
+  tag_t                 c_tag_bar;
   logic                 d_valid;
   tag_t                 d_tag;
   logic                 chain_continue;
@@ -323,14 +325,15 @@ module rrd_ordering
   // binary register would need a deep buffer tree to reach 512 entries.
   always_comb begin
     c_valid = 1'b0;
-    c_tag = '0;
+    c_tag_bar = '0;
     for (int t = 0; t < TAGS; t++) begin
       b_select[t] = chain_b_decoded[2][t/64] & chain_b_decoded[1][(t/8)%8] & chain_b_decoded[0][t%8];
       if (b_select[t]) begin
         c_valid = c_valid | link_valid[t];
-        c_tag = c_tag | link[t];
+        c_tag_bar = c_tag_bar | link_bar[t];
       end
     end
+    c_tag = ~c_tag_bar;
   end
 
   assign release_a = chain_valid && done[chain_a];
@@ -343,7 +346,7 @@ module rrd_ordering
   assign release_b = release_a && chain_b_valid && (done & b_select) != '0 && chain_b[8:7] != chain_a[8:7]
                      && !chain_yield;
   assign d_valid = link_valid[c_tag];
-  assign d_tag = link[c_tag];
+  assign d_tag = ~link_bar[c_tag];
   assign chain_continue = release_b && c_valid;
 
   // Head selection
@@ -412,13 +415,17 @@ module rrd_ordering
   // so is one linked behind chain tag a in the cycle the chain was loaded.
   logic [1:0] chain_late;
 
+  logic [1:0] retire_hit;
+
   always_comb begin
+    retire_hit = '0;
     for (int p = 0; p < 2; p++) begin
       chain_late[p] = late_valid[p] && chain_valid && !chain_b_valid && late_tail[p] == chain_a;
       late_hit[p] = 1'b0;
       for (int r = 0; r < 2; r++) begin
         if (late_valid[p] && retire_valid[r] && retire_tag[r] == late_tail[p]) begin
           late_hit[p] = 1'b1;
+          retire_hit[r] = 1'b1;
         end
       end
     end
@@ -451,9 +458,10 @@ module rrd_ordering
   end
 
   // TAG STATE UPDATE
-  // Links and tails are stored inverted because the flops have only a QN output, so the read
-  // multiplexers take it without an inverter per bit.
-  assign link = ~link_inverted;
+  // The flops have only a QN output. Links are stored true, so that a write needs no inverter
+  // per bit, and every read selects from link_bar, the QN side, and inverts its 9-bit result.
+  // The tail table keeps its inverted form, which synthesizes without an inverter per bit.
+  assign link_bar = ~link;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -482,7 +490,7 @@ module rrd_ordering
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (link_first[t] || link_second[t]) begin
-        link_inverted[t] <= link_second[t] ? ~alloc_tag[1] : ~alloc_tag[0];
+        link[t] <= link_second[t] ? alloc_tag[1] : alloc_tag[0];
       end
     end
   end
@@ -532,13 +540,19 @@ module rrd_ordering
   end
 
   // RECORD READ
+  // Whether a released tag has a successor is known at the release (b behind a, c behind b,
+  // or the head's link copy) and travels with the tag. A link written behind it in the
+  // release cycle shows as a late link one cycle later (retire_hit), so together they equal
+  // the tag's link valid bit when the tail is cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_valid <= '0;
+      retire_linked <= '0;
       retire_tag[0] <= '0;
       retire_tag[1] <= '0;
     end else begin
       retire_valid <= {slot1_valid, release_a};
+      retire_linked <= {release_b ? c_valid : slot1_next_valid, chain_b_valid || chain_late != '0};
       retire_tag[0] <= chain_a;
       retire_tag[1] <= slot1_tag;
     end
@@ -550,8 +564,8 @@ module rrd_ordering
     for (int r = 0; r < 2; r++) begin
       record[r] = read_data[retire_tag[r][8:7]][RECORD_BITS-1:0];
     end
-    tail_clear = decode_id(retire_valid[0] && !link_valid[retire_tag[0]], record[0][ID_BITS-1:0])
-                 | decode_id(retire_valid[1] && !link_valid[retire_tag[1]], record[1][ID_BITS-1:0]);
+    tail_clear = decode_id(retire_valid[0] && !retire_linked[0] && !retire_hit[0], record[0][ID_BITS-1:0])
+                 | decode_id(retire_valid[1] && !retire_linked[1] && !retire_hit[1], record[1][ID_BITS-1:0]);
   end
 
   // RELEASE OUTPUTS
@@ -632,6 +646,20 @@ module rrd_ordering
   endproperty
 
   assert property (chain_b_decode);
+
+  property retire_successor;
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+      retire_valid[0] |-> (retire_linked[0] || retire_hit[0]) == link_valid[retire_tag[0]];
+  endproperty
+
+  assert property (retire_successor);
+
+  property retire_successor_second;
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+      retire_valid[1] |-> (retire_linked[1] || retire_hit[1]) == link_valid[retire_tag[1]];
+  endproperty
+
+  assert property (retire_successor_second);
 
   // The link and tail writes select their data by the second port's enable alone.
   property link_ports_apart;

@@ -3,7 +3,7 @@ module rrd_ordering_head (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [127:0]      ready,           // in use, done, not blocked
-  input  logic [127:0][8:0] link,
+  input  logic [127:0][8:0] link_bar,
   input  logic [127:0]      link_valid,
   input  logic              consume,
   input  logic              fix,             // a tag was linked behind the head last cycle
@@ -20,6 +20,7 @@ module rrd_ordering_head (
   logic [6:0]   grant_index;
   logic         grant_link_valid;
   logic [8:0]   grant_link;
+  logic [8:0]   grant_link_bar;
   logic         load;
 
   // PICK
@@ -42,14 +43,15 @@ module rrd_ordering_head (
   always_comb begin
     grant_index = '0;
     grant_link_valid = 1'b0;
-    grant_link = '0;
+    grant_link_bar = '0;
     for (int i = 0; i < 128; i++) begin
       if (grant[i]) begin
         grant_index = grant_index | 7'(i);
         grant_link_valid = grant_link_valid | link_valid[i];
-        grant_link = grant_link | link[i];
+        grant_link_bar = grant_link_bar | link_bar[i];
       end
     end
+    grant_link = ~grant_link_bar;
   end
 
   // HEAD REGISTER

@@ -17,6 +17,7 @@ type
     valid: boolean;
     tag: Tag;
     id: Id;
+    linked: boolean;            -- successor known since the pick
   end;
   Allocation: record
     valid: boolean;
@@ -141,9 +142,11 @@ begin
     released_1[p].valid := false;
     undefine released_1[p].tag;
     undefine released_1[p].id;
+    undefine released_1[p].linked;
     released_2[p].valid := false;
     undefine released_2[p].tag;
     undefine released_2[p].id;
+    undefine released_2[p].linked;
     alloc[p].valid := false;
     undefine alloc[p].tag;
     undefine alloc[p].id;
@@ -178,6 +181,9 @@ var
   new_sram: array [Port] of Sram;
   tail_read_valid: array [Port] of boolean;
   tail_read: array [Port] of Tag;
+  tail_found_valid: array [Port] of boolean; -- before the compare with the picks
+  tail_found: array [Port] of Tag;
+  pick_linked: array [Port] of boolean;
 begin
   -- FRONT END TAG CHOICE, from this cycle's buffers
   if requests >= 1 then
@@ -223,14 +229,19 @@ begin
   -- TAIL READ for this cycle's allocations, before any update
   for p: Port do
     tail_read_valid[p] := false;
+    tail_found_valid[p] := false;
     if alloc[p].valid then
       alias id: alloc[p].id do
         if p = 1 & alloc[0].valid & alloc[0].id = id then
           tail_read_valid[p] := true;
           tail_read[p] := alloc[0].tag;
-        elsif tail_valid[id] & !released_lately(tail[id], pick) then
-          tail_read_valid[p] := true;
-          tail_read[p] := tail[id];
+        elsif tail_valid[id] then
+          tail_found_valid[p] := true;
+          tail_found[p] := tail[id];
+          if !released_lately(tail[id], pick) then
+            tail_read_valid[p] := true;
+            tail_read[p] := tail[id];
+          endif;
         endif;
       endalias;
     endif;
@@ -238,8 +249,10 @@ begin
 
   -- RELEASE, checked against acceptance order
   for p: Port do
+    pick_linked[p] := false;
     if pick[p].valid then
       t := pick[p].tag;
+      pick_linked[p] := link_valid[t];
       assert live[t] & done[t] "release of a tag that is not complete";
       for u: Tag do
         assert !(live[u] & older[u][t] & ghost_id[u] = ghost_id[t]) "per-ID release order broken";
@@ -266,11 +279,13 @@ begin
     assert sram_of(pick[0].tag) != sram_of(pick[1].tag) "two record reads in one SRAM";
   endif;
 
-  -- TAIL CLEAR two cycles after the release
+  -- TAIL CLEAR two cycles after the release, when nothing is linked behind the tag
   for p: Port do
     if released_2[p].valid then
       alias id: released_2[p].id do
-        if tail_valid[id] & tail[id] = released_2[p].tag then
+        assert (!released_2[p].linked) = (tail_valid[id] & tail[id] = released_2[p].tag)
+          "tail clear differs from the tail compare";
+        if !released_2[p].linked then
           tail_valid[id] := false;
           undefine tail[id];
         endif;
@@ -285,10 +300,28 @@ begin
     if pick[p].valid then
       released_1[p].tag := pick[p].tag;
       released_1[p].id := record_id[pick[p].tag];
+      released_1[p].linked := pick_linked[p];
       undefine record_id[pick[p].tag];
     else
       undefine released_1[p].tag;
       undefine released_1[p].id;
+      undefine released_1[p].linked;
+    endif;
+  endfor;
+
+  -- LATE LINK
+  -- An allocation that finds a picked tag as its ID's tail does not link behind it, but the
+  -- tail has moved on, so the tag counts as linked for its tail clear.
+  for p: Port do
+    if tail_found_valid[p] then
+      for q: Port do
+        if released_1[q].valid & released_1[q].tag = tail_found[p] then
+          released_1[q].linked := true;
+        endif;
+        if released_2[q].valid & released_2[q].tag = tail_found[p] then
+          released_2[q].linked := true;
+        endif;
+      endfor;
     endif;
   endfor;
 
