@@ -47,6 +47,17 @@ cells: $(foreach level,$(LEVELS),build/$(level)/synth/cells.txt)
 cells-bad:
 	! awk -v level=cells_bad -f tools/cells.awk tests/cases/cells_slvt_over.counts
 
+# CELL GROUPS
+# Where the ordering partition's synthesized cells go, by the registers that each cell feeds.
+cell-groups: build/rrd_ordering/synth.v scripts/cell_groups.py scripts/cell_groups_rrd_ordering.json
+	python3 scripts/cell_groups.py $< --top rrd_ordering --groups scripts/cell_groups_rrd_ordering.json \
+	  --liberty $(STD_LIBERTY) $(MACRO_LIBERTY) --json build/rrd_ordering/synth/cell_groups.json
+
+# A netlist with a cell that the libraries do not hold: the attribution must fail on it.
+cell-groups-bad:
+	! python3 scripts/cell_groups.py tests/cases/cell_groups_unknown_cell.v --top rrd_ordering \
+	  --groups scripts/cell_groups_rrd_ordering.json --liberty $(STD_LIBERTY) $(MACRO_LIBERTY)
+
 # EQUIVALENCE
 # The redirector's placed netlist against its RTL, in functional mode. The chains' outputs are
 # taken off both sides, since the RTL ties them low.
@@ -331,6 +342,45 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 model:
 	formal/murphi/run.sh
 
+# The reworked ordering partition against release 1.0, whose two changed files come from git,
+# renamed. Both take the same inputs, and every output is compared in every cycle.
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_RELEASE ?= a26922c
+LOCKSTEP_SEED ?= 1
+lockstep_rename := -e 's/\<rrd_ordering_head\>/rrd_ordering_head_release_1_0/g' -e 's/\<rrd_ordering\>/rrd_ordering_release_1_0/g'
+lockstep_files = rtl/rrd_pkg.sv rtl/rrd_lsb_pick_isolate.sv rtl/rrd_lsb_pick_cascade.sv rtl/rrd_lsb_pick.sv \
+  sim/fakeregfile_128x64.v rtl/rrd_sram_128x64.sv rtl/rrd_ordering_offer.sv rtl/rrd_ordering_head.sv $(1) \
+  $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv $(LOCKSTEP_DIR)/release/rrd_ordering.sv tb/rrd_ordering_lockstep_tb.sv
+
+define lockstep_release
+rm -rf $(LOCKSTEP_DIR)/release && mkdir -p $(LOCKSTEP_DIR)/release
+git show $(LOCKSTEP_RELEASE):rtl/rrd_ordering.sv > $(LOCKSTEP_DIR)/release/rrd_ordering.sv
+git show $(LOCKSTEP_RELEASE):rtl/rrd_ordering_head.sv > $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv
+sed -i $(lockstep_rename) $(LOCKSTEP_DIR)/release/rrd_ordering.sv $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv
+grep -q '^module rrd_ordering_release_1_0\>' $(LOCKSTEP_DIR)/release/rrd_ordering.sv
+grep -q '^module rrd_ordering_head_release_1_0\>' $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv
+endef
+
+ordering-lockstep:
+	$(lockstep_release)
+	printf '%s\n' $(call lockstep_files,rtl/rrd_ordering.sv) > $(LOCKSTEP_DIR)/files.f
+	$(call simulate,$(LOCKSTEP_DIR)/files.f,rrd_ordering_lockstep_tb,$(LOCKSTEP_SEED),$(LOCKSTEP_DIR)/lockstep.log,+seed=$(LOCKSTEP_SEED))
+	grep '^LOCKSTEP' $(LOCKSTEP_DIR)/lockstep.log
+	grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/lockstep.log
+
+# The same bench on a copy of the reworked RTL whose tail clear ignores late links: it must fail.
+ordering-lockstep-bad:
+	$(lockstep_release)
+	mkdir -p $(LOCKSTEP_DIR)/bad
+	sed 's/ && !retire_hit\[[01]\]//' rtl/rrd_ordering.sv > $(LOCKSTEP_DIR)/bad/rrd_ordering.sv
+	! cmp -s rtl/rrd_ordering.sv $(LOCKSTEP_DIR)/bad/rrd_ordering.sv
+	printf '%s\n' $(call lockstep_files,$(LOCKSTEP_DIR)/bad/rrd_ordering.sv) > $(LOCKSTEP_DIR)/bad/files.f
+	! ( $(call simulate,$(LOCKSTEP_DIR)/bad/files.f,rrd_ordering_lockstep_tb,$(LOCKSTEP_SEED),$(LOCKSTEP_DIR)/bad/lockstep.log,+seed=$(LOCKSTEP_SEED)) ) > /dev/null
+	grep '^ERROR\|^LOCKSTEP' $(LOCKSTEP_DIR)/bad/lockstep.log
+	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_DIR)/bad/lockstep.log
+
+.PHONY: ordering-lockstep ordering-lockstep-bad
+
 # The picker proof, and the same proof failing on a cascade with an off-by-one
 picker:
 	formal/picker/run.sh
@@ -343,10 +393,10 @@ picker-bad: picker
 netlist-checks-bad: build/scan/rrd_redirector.placed.v
 	$(MAKE) scan-flush-bad xstate-bad FINAL_NETLIST_rrd_redirector=$<
 
-ci: bench bench-eco picker picker-bad synth cells cells-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+ci: bench bench-eco picker picker-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
   check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth
 
-.PHONY: handoff netlist-checks-bad signoff flat-timing synth cells cells-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: handoff netlist-checks-bad signoff flat-timing synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))
