@@ -302,3 +302,74 @@ refresh run on the patched copy.
        nothing. Stated in *Check*.
      - ``redirector_pipeline_queue1`` (``make model``), whose full test counts a
        cancelled drain in the same way
+
+Ordering partition rework
+=========================
+
+The ordering partition was reworked for area after release 1.0, keeping its behaviour at
+the ports. The changed rules (state storage and the tail clear's successor flag) got a
+review from the requirements, the specification and the interface alone, working
+concrete cases cycle by cycle. O1 to O7 are its findings. The design already behaved as
+the fixes say, since it is cycle for cycle the release 1.0 design at its ports; the
+faults were in the specification's wording, which is fixed. The rework's own runs are
+``make ordering-lockstep`` (every output compared with release 1.0 in every cycle, with
+its own per-ID order check) and the design's assertions ``retire_successor`` and
+``retire_successor_second``, which the bench and the lockstep bench carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - O1
+     - Head 0x085 (ID 0x21, done, its copy empty) is released by slot 1 in the cycle in
+       which the late link 0x085 to 0x103 arrives. Read literally, the successor flag and
+       the unblock take the empty copy, so 0x103 stays blocked and the ID's tail is
+       cleared behind a live tag.
+     - high (text)
+     - A head register's link in a cycle is its copy or that cycle's late link naming the
+       head, and slot 1, the chain load and the flag take this merged link. The design's
+       head registers already merge it.
+     - ``ordering-lockstep`` (388 late-link and 344 tail-clear cases at seed 1, kinds not
+       counted apart); ``retire_successor_second``
+   * - O2
+     - The chain is loaded from head 0x085 in the cycle in which the late link naming it
+       arrives, and takes b from the empty copy.
+     - high (text)
+     - As O1: the chain load takes the merged link.
+     - as O1
+   * - O3
+     - A lone a is released in the cycle in which a late link names it. The flag keeps
+       the tail, but no written rule unblocks the new tag, so its ID never releases
+       again.
+     - high (text)
+     - The new tag is handled as a b that is not released: unblocked at the end of the
+       cycle when a is released, and left blocked behind a when a is not. The design's
+       chain already does this.
+     - as O1; ``retire_successor``
+   * - O4
+     - The release table says the tail is cleared when the tag was its ID's tail, the
+       rule list when nothing is linked behind it.
+     - low
+     - The flag alone decides, and no tail is compared. Stated.
+     - none needed
+   * - O5
+     - "(R10)" and "see Size below" pointed to nothing in the text read.
+     - low
+     - They point to design review R10 and to *Ordering partition size*.
+     - none needed
+   * - O6
+     - ``tail_valid`` is stored inverted and its reset is given as 0.
+     - low
+     - The table's reset values are logical values. Stated.
+     - none needed
+   * - O7
+     - In the ``CHAIN_LIMIT`` cycle, slot 1's second head was "in another SRAM" without
+       saying other than which.
+     - low
+     - Other than the SRAMs of a and of the loaded head, as in the general slot-1 rule.
+     - ``distinct_slots`` assertion in every run

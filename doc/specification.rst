@@ -861,9 +861,13 @@ That is 9,216 flops, and 9,495 with the head, chain, free supply and release reg
   cycle in which the tag is its SRAM's free pick (its lowest tag not in use), which every
   tag is in the cycle it is offered, so they are known before the tag can be allocated. A free tag takes no
   completion, link or unblock.
-- ``link`` and ``tail`` are read only behind their valid bits. The ASAP7 scan flops
-  have only an inverted output, so the link and tail arrays (and ``done``,
-  ``link_valid`` and ``tail_valid``) are stored inverted.
+- ``link`` and ``tail`` are read only behind their valid bits.
+- The ASAP7 scan flops have only an inverted output. The link array is stored true, so
+  that its writes need no inverter per bit, and every read of it selects from the
+  inverted outputs and inverts the 9-bit result. The tail array, ``done``,
+  ``link_valid`` and ``tail_valid`` are stored inverted, which synthesized smaller for
+  them (see *Ordering partition size* below). The reset values in the table are
+  logical values.
 
 Allocation and links
 --------------------
@@ -876,15 +880,30 @@ Allocation and links
   tags of one ID sit in different SRAMs.
 - A link written at the end of a cycle was missed by the head and chain registers and
   by the releases of that cycle. Each link is therefore kept for one cycle and applied
-  late: to a head register's copy of its head's link, to a chain tag that has no
-  successor yet, or as an unblock when the tail it was linked behind was released in
-  the cycle of the allocation.
+  late, in the next cycle t:
+
+  - A head register's link in t is its copy, or the late link of t that names its
+    head. Slot 1, the chain load and the tail clear's successor flag all take this
+    merged link, and the copy takes it at the end of t.
+  - When the chain holds a lone a and a late link of t names a, the new tag is handled
+    as b that is not released: it is unblocked at the end of t when a is released, and
+    stays blocked behind a (whose link the array now holds) when a is not.
+  - When the tail it was linked behind was released in the cycle of the allocation,
+    the new tag is unblocked at the end of t.
 
 The tail table is cleared one cycle after a release, once the record read has given the
-released tag's ID (R10). For a tag released in cycle r:
+released tag's ID (design review R10). For a tag released in cycle r:
 
 - The ID's ``tail_valid`` is cleared at the end of r+1, and only when nothing is linked
-  behind the released tag. An allocation of that ID in r+1 wins over the clear.
+  behind the released tag. This flag alone decides, and the tail itself is not
+  compared. An allocation of that ID in r+1 wins over the clear.
+- Whether something is linked behind the released tag is known in r and travels with
+  it: for the chain's a it is b's valid bit or a late link behind a lone a, for the
+  chain's b the link read behind b, and for a head in slot 1 the head register's
+  merged link. A link written behind
+  the tag at the end of r is a late link in r+1 that names the released tag, and counts
+  as well. Together they equal the tag's ``link_valid`` in r+1, which the design
+  asserts, so no 512-entry read of ``link_valid`` is needed at the clear.
 - An allocation in r+1 still reads the released tag as its tail. It compares the tail
   with the tags released in r and starts a new list when one matches.
 - An allocation in r links behind the released tag, and the late link unblocks it at
@@ -946,7 +965,8 @@ another head waits. The count runs across chain reloads, because a tag dropped f
 chain goes back to its head picker and can start a new chain of the same ID. After 4
 such cycles, in the first cycle in which any head waits, slot 1 is taken off the chain
 for one cycle. Then b goes back to its head picker, the chain is loaded from a waiting
-head, and slot 1 takes a second waiting head if one is ready in another SRAM. The count
+head, and slot 1 takes a second waiting head if one is ready in an SRAM other than
+those of a and of the loaded head. The count
 then starts again.
 
 Free supply
@@ -957,6 +977,99 @@ The ordering partition holds 4 credits per SRAM, matching the front end's 4-entr
 buffer, spends one per offer and regains one per allocation of a tag of that SRAM. The
 offered tag is in use from the end of the cycle in which it is picked, and
 ``free_valid`` and ``free_tagk`` are registered, so they show it in the next cycle.
+
+Ordering partition size
+-----------------------
+
+``make cell-groups`` attributes every cell of the synthesized netlist to a group of the
+design. A register belongs to the group its name gives, and a clock gate to that of the
+registers it clocks. Another cell belongs to the one group whose registers it feeds, and
+is counted as that group's read of the link or tail array when the array is in its
+fan-in. A cell that feeds several groups is a shared read when an array is in its fan-in,
+and shared control otherwise. The groups share decoders and read trees, so the
+partition was not synthesized with its hierarchy kept: its RTL has no module per group,
+and the synthesis recipe stays the same at every level. The table compares release 1.0
+(commit a26922c) with the rework (commit abe5b9a), both synthesized by
+``make synth-rrd_ordering``.
+
+.. list-table:: Cells of ``rrd_ordering`` by group (flops, other cells)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Other, 1.0
+     - Other, rework
+   * - Link array (links and valid bits) and its writes
+     - 5,120
+     - 11,776
+     - 7,356
+   * - Tail table and its writes
+     - 2,560
+     - 5,270
+     - 4,678
+   * - Link reads of the chain (two in series)
+     - 0
+     - 6,172
+     - 5,990
+   * - Link copies of the head pickers
+     - 0
+     - 3,016
+     - 3,016
+   * - Tail reads of both allocations
+     - 0
+     - 2,483
+     - 2,439
+   * - Other shared link reads
+     - 0
+     - 305
+     - 306
+   * - Head pickers (window, pick, registers)
+     - 72
+     - 3,653
+     - 3,585
+   * - Blocking and unblocking
+     - 512
+     - 3,454
+     - 3,141
+   * - Free supply (``in_use``, pickers, credits)
+     - 556
+     - 2,317
+     - 2,164
+   * - Completion marking
+     - 512
+     - 2,001
+     - 1,800
+   * - Chain, late links and record path registers, output ports
+     - 163 and 165
+     - 383 with the 4 SRAMs
+     - 378 with the 4 SRAMs
+   * - Shared control
+     - 0
+     - 3,563
+     - 3,626
+   * - All
+     - 9,495 and 9,497
+     - 44,393
+     - 38,479
+
+The rework keeps the partition's behaviour at its ports cycle for cycle
+(``make ordering-lockstep`` compares it with release 1.0). It changed three things. The
+link array is stored true, which removed an inverter behind each of its 4,608 write
+multiplexers. The tag decoders are split 16 x 32 instead of 8 x 64. The tail clear
+takes the successor flag described above, which removed the two 512-entry reads of
+``link_valid``. That is 47,972 cells, 11% fewer than 53,884, against an aim of 36,000.
+
+The aim is missed, and the table shows what limits it. The flops are the state that
+the rules need (13 bits a tag and 10 an ID), and each of the two arrays needs one
+multiplexer per bit for its two write ports. One ID releases two tags a cycle only
+because the chain reads two links in series, and the workload's one-ID phase needs that
+rate for ``releases_per_kcycle``. Together the arrays, their writes and these reads are
+about two thirds of the partition. The remaining groups are per-tag state with up to
+eight decoded terms each, and four pickers of 128. A third fewer cells would take out
+one of the arrays, one link read or the second release of an ID, and each of those is
+a function the ports show. Moving the links into the SRAMs' spare bits was not taken
+either: each SRAM has one write port, which the record writes already use, and a link
+is written into the SRAM of the older tag.
 
 Assertions
 ----------
@@ -988,6 +1101,10 @@ Assertions
    * - ``chain_b_decode``
      - the registered decode of b equals b
      - the link read behind b starts from that decode
+   * - ``retire_successor``, ``retire_successor_second``
+     - the successor flag of a released tag, or a late link behind it, equals its
+       ``link_valid`` one cycle after the release
+     - the tail clear reads the flag in place of ``link_valid``
 
 
 Register map
