@@ -20,30 +20,39 @@ The RTL is frozen at commit d9408ff, after the first full pass to GDS and sign-o
 level. The outlines below are fixed with it. A later RTL change needs a reason from a
 sign-off report, a review or a failing test, and is recorded in ``runs/``.
 
+Release 1.1 reworks the ordering partition for area (commit abe5b9a) and keeps everything
+else of release 1.0. The partition's behaviour at its ports is unchanged cycle for cycle,
+and its outline and the tile's height are derived again from its new netlist. The
+redirector's RTL, constraints, layout and ECO are those of release 1.0.
+
 This document describes the redirector as it is after the refresh lead ECO. The frozen
 database (RTL commit d9408ff) does not divert requests during the refresh lead, and the
 ECO'd redirector does. The change and how it is built are in *Refresh lead ECO* below,
 and the ECO's run record is in ``runs/``.
 
-.. list-table:: Frozen outlines (die, from 56% utilization in the partitions)
+.. list-table:: Outlines (die, from 56% utilization in the partitions)
    :header-rows: 1
 
    * - Level
      - Width (um)
      - Height (um)
      - Area (um²)
+     - Release 1.0
    * - ``rrd_redirector``
      - 108.864
      - 54.000
      - 5,878.7
+     - the same
    * - ``rrd_ordering``
-     - 177.552
-     - 90.720
-     - 16,107.5
+     - 171.936
+     - 88.560
+     - 15,226.6
+     - 177.552 x 90.720, 16,107.5
    * - ``queich_rrd``
      - 467.856
-     - 170.640
-     - 79,835.0
+     - 168.480
+     - 78,824.4
+     - 467.856 x 170.640, 79,835.0
 
 .. list-table:: Levels
    :header-rows: 1
@@ -56,7 +65,7 @@ and the ECO's run record is in ``runs/``.
    * - Top
      - ``queich_rrd``
      - 1
-     - 9,224 (2,000)
+     - 9,169 (2,000)
      - none of its own
    * - Redirector partition
      - ``rrd_redirector``
@@ -66,19 +75,19 @@ and the ECO's run record is in ``runs/``.
    * - Ordering partition
      - ``rrd_ordering``
      - 1 (``u_ordering``)
-     - 53,746 (9,495)
+     - 47,853 (9,497)
      - 4 x ``fakeregfile_128x64`` (tag records)
 
-All figures are from ``make cells`` at commit d9408ff, the top's against the partitions'
-routed views. Logic cells are the standard cells without buffers and tie cells.
+All figures are from ``make cells`` at commit abe5b9a, the top's against the partitions'
+routed views. Logic cells are the standard cells without buffers and tie cells. At
+release 1.0 (RTL d9408ff) the top had 9,224 and the ordering partition 53,746 (9,495).
 
 The first plan had 23,000 cells per redirector and 18,000 for the ordering partition,
 and the ordering partition was later expected near 30,000. Both ordering figures were
 low. The partition's 9,495 flops are close to the 9,700 planned. The excess is the
-logic around them, mainly the link and tail writes (per-tag decoders and write
-multiplexers) and reads (the tail lookup of both allocations, the chain's two link reads
-in series and the head pickers' link copies). The synthesis report does not split the
-cells by structure, so that attribution is read from the RTL and not measured.
+logic around them. *Ordering partition size* gives the measured share of each group:
+the link and tail arrays with their writes and reads are about two thirds of the
+partition.
 
 The sizing parameter is ``WINDOW_DEPTH`` of the redirector. It was set once, from the
 first synthesis (``runs/2026-12-25_first_synthesis.rst``), to the depth within 16 to 48
@@ -1316,7 +1325,7 @@ not a flop or a macro, so buffers, ties and clock gates count here. A
 width up to the 0.432 um site grid, where rows, sites and the M4 and M5 tracks repeat,
 and the core has a 1.08 um margin on every side.
 
-.. list-table:: Outlines (make route, commit 423febf, ``build/<level>/logs/1_floorplan.log``)
+.. list-table:: Outlines (``make layouts``, commit abe5b9a for the ordering partition and the top, 423febf for the redirector, ``build/<level>/logs/1_floorplan.log``)
    :header-rows: 1
 
    * - Level
@@ -1332,23 +1341,33 @@ and the core has a 1.08 um margin on every side.
      - 106.704 x 51.840 um (2.06:1)
      - 108.864 x 54.000 um
    * - Ordering
-     - 9,495, 44,389
-     - 7,553 + 1,124 um²
-     - 15,495 um²
-     - 175.392 x 88.560 um (1.98:1)
-     - 177.552 x 90.720 um
+     - 9,497, 38,475
+     - 7,078 + 1,124 um²
+     - 14,646 um²
+     - 169.776 x 86.400 um (1.97:1)
+     - 171.936 x 88.560 um
    * - Top
-     - 2,000, 7,184
+     - 2,000, 7,188
      - 1,417 um² and the five partitions
      - from the partitions
-     - 465.696 x 168.480 um
-     - 467.856 x 170.640 um
+     - 465.696 x 166.320 um
+     - 467.856 x 168.480 um
+
+At release 1.0 the ordering partition had 9,495 flops and 44,389 other cells, 7,553 um²
+with growth, a core of 15,495 um² and a die of 177.552 x 90.720 um. The rework's
+netlist gives 2.16 um less height and 5.616 um less width. Its placed cells fill 64.6% of
+the core after placement and 66% after routing (65% and 63% at 1.0), within the
+floorplan check's 65% at placement and the layout check's 70%. Sizing from the placed
+cell area at 56%, rather than from the netlist with the 15% growth, would give a core of
+16,900 um², larger than release 1.0's, because the cells that the rework removed are
+mostly small ones (inverters and decoder gates) and the flops, which it keeps, hold 41%
+of the placed cell area. The specification's method is kept.
 
 The top is sized from its partitions. Four redirectors in a row with three 8 um channels
 and 4 um margins give 4 x 108.864 + 3 x 8 + 2 x 4 = 467.456 um, rounded up to
 467.856 um. The redirector row, an 8 um channel, the ordering partition, a 4 um south
-margin and a 13 um north margin give 4 + 54.000 + 8 + 90.720 + 13 = 169.720 um, rounded up
-to 170.640 um. The
+margin and a 13 um north margin give 4 + 54.000 + 8 + 88.560 + 13 = 167.560 um, rounded up
+to 168.480 um (170.640 um at release 1.0). The
 partitions are then placed on the grid of their own outlines, so that their pins stay on
 the top's tracks, which moves the channels and margins slightly.
 
@@ -1360,7 +1379,7 @@ the top's tracks, which moves the channels and margins slightly.
    * - ``u_redirector_N``
      - lower left at x = 3.888 + 117.072 N, y = 4.320 um
    * - ``u_ordering``
-     - 145.152, 66.960 to 322.704, 157.680 um (centred)
+     - 147.744, 66.960 to 319.680, 155.520 um (centred)
    * - Channels between redirectors
      - 8.208 um
    * - Channel under the ordering partition
@@ -1372,10 +1391,11 @@ Channels stay within the specification's 10 um. The three channels between the
 redirectors carry wires and repeaters only, which soft blockages keep free of other
 logic. The channel under the ordering partition stays open, because with the strip above that
 partition it is the only way between the two halves of the front end. The top's own cells (1,417 um² after growth)
-fill 3.6% of the 38,838 um² outside the partitions. The white space follows from the
+fill 3.7% of the 38,714 um² of core outside the partitions. The white space follows from the
 redirector row setting the width and the ordering partition the height.
 
-These outlines are fixed at the RTL freeze. The top's north margin was widened to 13 um
+These outlines are fixed at the RTL freeze, and the ordering partition's and the top's
+were derived again for release 1.1. The top's north margin was widened to 13 um
 in the first full pass (die height 162.000 to 170.640 um), because the ordering partition closes
 M2 to M6 across the middle of the tile and the front end's east-west wires need the strip
 above it as well as the channel under it (``runs/2026-12-25_first_full_pass.rst``). That strip
@@ -1420,9 +1440,9 @@ Ordering
 --------
 
 - The four SRAMs stand flush with the north core edge in the same pattern, at
-  x = 1.080 (pins east), 80.632 (pins west), 88.992 (pins east) and 168.112 (pins
+  x = 1.080 (pins east), 77.608 (pins west), 85.968 (pins east) and 162.496 (pins
   west), so the record reads feed the release registers beside the release pins. The
-  facing pin edges are 71.192 and 70.760 um apart.
+  facing pin edges are 68.168 um apart in both pairs.
 - Releases leave on the north edge.
 - Both allocation ports, the done tags, ``clk``, ``rst_n`` and the scan ports are on the
   south edge, facing the channel that the front end and the done repeaters use.
@@ -1463,6 +1483,13 @@ between a partition and a top register, the top's side takes about 170 ps when i
 launches (clock to output 70, one repeater and wire 60, derate 10, skew between the two
 trees 30) and about 220 ps when it captures (wire 60, two gates 50, setup 50, derate 10,
 skew 30).
+
+For release 1.1 the budgets were derived again from the new outline and are unchanged.
+The ordering partition is 2.8 um narrower on each side and 2.16 um lower, and its pins
+keep their edges, so the top registers beside it move with its edges and the 60 ps of
+wire in the derivation still holds. The pins of the top keep their spans, since the
+die keeps its width, and the bump rows stay centred on the die (``scripts/power_sources.py``
+places them from the die's outline). Flat timing checks the budgets across the levels.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
