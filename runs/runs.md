@@ -42,3 +42,13 @@
 | 2026-12-25 | release_1_0 | all levels | make signoff with --release, clean checkout of 3b3d6d8: SIGNOFF PASS at rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco and queich_rrd_eco, own checks, eco-share and flat timing pass, 126 min | +58.5 / +59.7 / +78.1 / +56.6 / +78.1 | 0 | +10.7 / +15.0 / +12.0 / +12.5 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 / 18,288 / 16,116 placed | 2,517 / 8,824 / 2,131 / 2,543 / 2,131 cells |
 | 2026-12-25 | release_1_0 | all levels | flat timing, frozen and ECO'd tile, both modes, SS and FF (release run) | +59.5 / +55.6 | 0 | +10.7 / +12.0 | | | | |
 | 2026-12-25 | release_1_0 | all levels | make signoff with --record, clean checkout of 3b3d6d8: SIGNOFF PASS at all five runs, own checks, eco-share and flat timing pass, runs/signoff.csv written unchanged, 118 min | +58.5 / +59.7 / +78.1 / +56.6 / +78.1 | 0 | +10.7 / +15.0 / +12.0 / +12.5 / +12.0 | 0 | 0 | 18,060 / 59,956 / 16,116 / 18,288 / 16,116 placed | 2,517 / 8,824 / 2,131 / 2,543 / 2,131 cells |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | synthesis, release 1.0 (a26922c) | | | | | | 53,884 | |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | synthesis, attempt 1: link array stored true | | | | | | 49,684 | |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | synthesis, attempt 2: self link in place of link_valid (dropped) | | | | | | 53,659 | |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | synthesis, attempt 3: 16 x 32 tag decoders | | | | | | 48,955 | |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | synthesis, attempt 4: tail clear from the successor flag (commit abe5b9a) | | | | | | 47,972 | |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | placement, die 171.936 x 88.560 (commit abe5b9a) | +23.8 | 0 | | 3 edges | not run | 47,972 synthesized | 9,462 |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | detailed route and routed repair | +47.3 | 0 | +12.0 | 0 | 0 | | 9,620 |
+| 2026-12-25 | rrd_ordering_area | queich_rrd | placement, die 467.856 x 168.480 | +56.3 | 0 | | | not run | 9,188 synthesized | 40,758 |
+| 2026-12-25 | rrd_ordering_area | queich_rrd | detailed route and routed repair | +56.2 | 0 | +10.9 | 0 | 0 | | 40,991 |
+| 2026-12-25 | rrd_ordering_area | rrd_ordering | whole sign-off with --record, work tree (layout of 3c67ee9): PASS (exceptions check 3,969 s) | +58.0 | 0 | +11.1 | 0 | 0 | 53,474 placed | 8,446 cells |
