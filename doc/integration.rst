@@ -136,7 +136,7 @@ Clock insertion
 
 The tile's ``clk`` port feeds one tree. Its register insertion is set in three parts, all
 read at the slow corner with the 5% derate from ``runs/clock_tree/queich_rrd_slow.txt``
-(late arrivals, first full pass, commit 97787bf):
+(late arrivals, the release 1.1 record run of commit 3c67ee9):
 
 .. list-table::
    :header-rows: 1
@@ -145,15 +145,15 @@ read at the slow corner with the 5% derate from ``runs/clock_tree/queich_rrd_slo
      - Delay
      - What sets it
    * - Port to the partitions' ``clk`` pins
-     - 205 to 211 ps, 4 levels
+     - 204 to 214 ps, 4 levels
      - The top's tree crosses the 468 um die from the north port to five pins, the
        redirectors' spread over 420 um along the south edge.
    * - Partition pin to its registers
-     - 240 to 264 ps (SRAM clock pins 215 to 289 ps)
+     - 240 to 261 ps (SRAM clock pins 215 to 289 ps)
      - Each partition's own tree, delayed to the common 240 ps target so that one view
        serves all four redirectors and the ordering partition alike.
    * - Top registers
-     - 472 to 505 ps, mean 489 ps, 11 to 12 levels
+     - 473 to 494 ps, mean 487 ps, 10 to 11 levels
      - The top's 1,840 registers talk to the partitions' registers across the boundary,
        with port budgets that assume no skew, so the tree balances them to the sum of the
        two parts above. They carry no logic of their own that sets this figure.
@@ -231,5 +231,5 @@ the tile on their SRAM-bound arcs.
   alternating between VDD and VSS every 25 um along a row, with 16 um pads
   (``signoff/queich_rrd.power.toml``, generated from the routed DEF by
   ``scripts/power_sources.py``). A different bump plan needs a new drop analysis.
-- The die is 467.856 x 170.640 um. Signals stay on M2 to M7, and M8 and M9 carry only the
+- The die is 467.856 x 168.480 um. Signals stay on M2 to M7, and M8 and M9 carry only the
   supply mesh.

@@ -120,14 +120,17 @@ Function
   a tag in its release cycle and 344 allocations in the cycle after, all identical.
   Seeds 2 to 40 were run by hand with the same result. ``make ordering-lockstep-bad``
   drops the late link from the tail clear and fails at cycle 1,982.
-- Sign-off's mutant draw left four survivors in the reworked partition (19: the head
-  window's ``!head_valid`` stuck at 1; 93: ``rotate[0]`` stuck at 1; 94: ``c_valid``
-  taking the inverted ``link_valid``; 106: the head's ``grant_link_valid`` stuck at 0;
-  sign-off applies the head mutants to ``g_head[0]`` only). The locked bench cannot take
-  a new test, so each was made by hand in a copy (``build/lockstep/mutants/``, the head
-  mutants in every head instance) and run through the lockstep bench at seed 1: all four
-  fail, 93 at the port compare in cycle 30, 19 and 94 on ``chain_allocated`` and 106 on
-  ``retire_successor``. They stay survivors of sign-off's count.
+- Sign-off's mutant draws left survivors in the reworked partition's RTL. At the
+  ordering level, 19 (the head window's ``!head_valid`` stuck at 1), 93 (``rotate[0]``
+  stuck at 1) and 94 (``c_valid`` taking the inverted ``link_valid``) in both the work
+  tree's bench run and the record run, and 106 (the head's ``grant_link_valid`` stuck
+  at 0) in the bench run only. At the top, 3 (``grant_link_valid`` stuck at 1) and 29 (bit
+  3 of the index constant inverted in the head window's compare). Sign-off applies a
+  head mutant to one head instance. The locked bench cannot take a new test, so each
+  was made by hand in a copy (``build/lockstep/mutants/``, the head mutants in every
+  head instance) and run through the lockstep bench at seed 1: all six fail, 93 at the
+  port compare in cycle 30, 19, 29 and 94 on ``chain_allocated``, 3 on
+  ``chain_b_decode`` and 106 on ``retire_successor``. They stay survivors of sign-off's count.
 - The ordering Murphi model carries the successor flag and asserts that it decides the
   tail clear as the tail compare did (4,127 states, as before); a copy without the late
   link fails.

@@ -3,52 +3,52 @@ queich_rrd,bench_cycles,10987
 queich_rrd,bench_pass_latency_cycles,6
 queich_rrd,bench_releases_per_kcycle,1907
 queich_rrd,bench_requests_per_kcycle,1950
-queich_rrd,cell_area_um2,2131.28
-queich_rrd,core_area_um2,78460.5
-queich_rrd,die_area_um2,79834.9
+queich_rrd,cell_area_um2,2076.21
+queich_rrd,core_area_um2,77454.6
+queich_rrd,die_area_um2,78824.4
 queich_rrd,excepted_endpoints,1436
 queich_rrd,exceptions,14
-queich_rrd,hold_slack_ns,0.01202
+queich_rrd,hold_slack_ns,0.010873
 queich_rrd,max_delays_ns,1.176
 queich_rrd,period_ns,1.176
-queich_rrd,power_mw,167.836
-queich_rrd,setup_slack_ns,0.078083
-queich_rrd,synth_cells,9243
+queich_rrd,power_mw,167.196
+queich_rrd,setup_slack_ns,0.069111
+queich_rrd,synth_cells,9188
 queich_rrd,timed_endpoints,9546
-queich_rrd,wire_length_um,157208
+queich_rrd,wire_length_um,147729
 queich_rrd_eco,bench_cycles,10988
 queich_rrd_eco,bench_pass_latency_cycles,6
 queich_rrd_eco,bench_releases_per_kcycle,1913
 queich_rrd_eco,bench_requests_per_kcycle,1955
-queich_rrd_eco,cell_area_um2,2131.28
-queich_rrd_eco,core_area_um2,78460.5
-queich_rrd_eco,die_area_um2,79834.9
+queich_rrd_eco,cell_area_um2,2076.21
+queich_rrd_eco,core_area_um2,77454.6
+queich_rrd_eco,die_area_um2,78824.4
 queich_rrd_eco,excepted_endpoints,1436
 queich_rrd_eco,exceptions,14
-queich_rrd_eco,hold_slack_ns,0.01202
+queich_rrd_eco,hold_slack_ns,0.010873
 queich_rrd_eco,max_delays_ns,1.176
 queich_rrd_eco,period_ns,1.176
-queich_rrd_eco,power_mw,167.57
-queich_rrd_eco,setup_slack_ns,0.078083
-queich_rrd_eco,synth_cells,9243
+queich_rrd_eco,power_mw,166.991
+queich_rrd_eco,setup_slack_ns,0.069111
+queich_rrd_eco,synth_cells,9188
 queich_rrd_eco,timed_endpoints,9546
-queich_rrd_eco,wire_length_um,157208
+queich_rrd_eco,wire_length_um,147729
 rrd_ordering,bench_cycles,10987
 rrd_ordering,bench_pass_latency_cycles,6
 rrd_ordering,bench_releases_per_kcycle,1907
 rrd_ordering,bench_requests_per_kcycle,1950
-rrd_ordering,cell_area_um2,8823.64
-rrd_ordering,core_area_um2,15532.7
-rrd_ordering,die_area_um2,16107.5
+rrd_ordering,cell_area_um2,8446.08
+rrd_ordering,core_area_um2,14668.6
+rrd_ordering,die_area_um2,15226.7
 rrd_ordering,excepted_endpoints,0
 rrd_ordering,exceptions,2
-rrd_ordering,hold_slack_ns,0.014987
+rrd_ordering,hold_slack_ns,0.011064
 rrd_ordering,period_ns,1.176
-rrd_ordering,power_mw,42.7967
-rrd_ordering,setup_slack_ns,0.059702
-rrd_ordering,synth_cells,53884
-rrd_ordering,timed_endpoints,40004
-rrd_ordering,wire_length_um,587125
+rrd_ordering,power_mw,42.3078
+rrd_ordering,setup_slack_ns,0.057954
+rrd_ordering,synth_cells,47972
+rrd_ordering,timed_endpoints,40012
+rrd_ordering,wire_length_um,489949
 rrd_redirector,bench_cycles,10987
 rrd_redirector,bench_pass_latency_cycles,6
 rrd_redirector,bench_releases_per_kcycle,1907

@@ -52,3 +52,5 @@
 | 2026-12-25 | rrd_ordering_area | queich_rrd | placement, die 467.856 x 168.480 | +56.3 | 0 | | | not run | 9,188 synthesized | 40,758 |
 | 2026-12-25 | rrd_ordering_area | queich_rrd | detailed route and routed repair | +56.2 | 0 | +10.9 | 0 | 0 | | 40,991 |
 | 2026-12-25 | rrd_ordering_area | rrd_ordering | whole sign-off with --record, work tree (layout of 3c67ee9): PASS (exceptions check 3,969 s) | +58.0 | 0 | +11.1 | 0 | 0 | 53,474 placed | 8,446 cells |
+| 2026-12-26 | release_1_1 | all levels | make signoff with --record, clean checkout of 3c67ee9: SIGNOFF PASS at rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco and queich_rrd_eco; own checks, eco-share and flat timing pass; 152 min | +58.5 / +58.0 / +69.1 | 0 | +10.7 / +11.1 / +10.9 | 0 | 0 | 18,060 / 53,474 / 15,673 placed | 2,517 / 8,446 / 2,076 cells |
+| 2026-12-26 | release_1_1 | all levels | flat timing, frozen and ECO'd tile, both modes, SS and FF (record run of 3c67ee9) | +57.9 / +55.6 | 0 | +10.7 / +10.9 | | | | |
