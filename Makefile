@@ -379,7 +379,36 @@ ordering-lockstep-bad:
 	grep '^ERROR\|^LOCKSTEP' $(LOCKSTEP_DIR)/bad/lockstep.log
 	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_DIR)/bad/lockstep.log
 
-.PHONY: ordering-lockstep ordering-lockstep-bad
+# The survivors of sign-off's mutant draws in the reworked partition, each in a copy of its
+# RTL without the partition's assertions, through the lockstep bench: each must make the bench
+# fail. The failing case runs the copy with no mutant, which must survive.
+LOCKSTEP_MUTANTS ?= ordering-19 ordering-93 ordering-94 top-3 top-29
+define lockstep_mutant_runs
+$(lockstep_release)
+rm -rf $(LOCKSTEP_DIR)/mutants
+python3 scripts/lockstep_mutants.py $(LOCKSTEP_DIR)/mutants $(1) -- $(call lockstep_files,rtl/rrd_ordering.sv)
+status=0; for m in $(1); do \
+  log=$(LOCKSTEP_DIR)/mutants/$$m/lockstep.log; \
+  if ( $(call simulate,$(LOCKSTEP_DIR)/mutants/$$m/files.f,rrd_ordering_lockstep_tb,$(LOCKSTEP_SEED),$$log,+seed=$(LOCKSTEP_SEED)) ) > /dev/null; then \
+    echo "$$m: survived"; status=1; \
+  elif grep -q '^LOCKSTEP FAIL' $$log; then \
+    echo "$$m: caught, $$(grep -m1 '^ERROR cycle' $$log)"; \
+  else \
+    echo "$$m: no verdict, the bench did not finish"; tail -5 $$log; status=1; \
+  fi; \
+done; exit $$status
+endef
+
+ordering-lockstep-mutants:
+	$(call lockstep_mutant_runs,$(LOCKSTEP_MUTANTS))
+
+ordering-lockstep-mutants-bad:
+	mkdir -p $(LOCKSTEP_DIR)
+	! $(MAKE) --no-print-directory ordering-lockstep-mutants LOCKSTEP_MUTANTS=none \
+	  LOCKSTEP_DIR=$(LOCKSTEP_DIR)/bad_mutants > $(LOCKSTEP_DIR)/mutants_bad.log 2>&1
+	grep '^none: survived' $(LOCKSTEP_DIR)/mutants_bad.log
+
+.PHONY: ordering-lockstep ordering-lockstep-bad ordering-lockstep-mutants ordering-lockstep-mutants-bad
 
 # The picker proof, and the same proof failing on a cascade with an off-by-one
 picker:

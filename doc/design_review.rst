@@ -334,7 +334,7 @@ its own per-ID order check) and the design's assertions ``retire_successor`` and
      - A head register's link in a cycle is its copy or that cycle's late link naming the
        head, and slot 1, the chain load and the flag take this merged link. The design's
        head registers already merge it.
-     - ``ordering-lockstep`` (388 late-link and 344 tail-clear cases at seed 1, kinds not
+     - ``ordering-lockstep`` (388 late-link and 350 tail-clear cases at seed 1, kinds not
        counted apart); ``retire_successor_second``
    * - O2
      - The chain is loaded from head 0x085 in the cycle in which the late link naming it

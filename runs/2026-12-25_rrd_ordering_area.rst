@@ -119,7 +119,8 @@ Function
   allocations and releases, 11,559 cycles with two releases of one ID, 388 links behind
   a tag in its release cycle and 344 allocations in the cycle after, all identical.
   Seeds 2 to 40 were run by hand with the same result. ``make ordering-lockstep-bad``
-  drops the late link from the tail clear and fails at cycle 1,982.
+  drops the late link from the tail clear and fails at cycle 1,982. These figures are from the bench
+  before its pairs phase was added (``runs/2026-12-26_ordering_mutant_survivors.rst``).
 - Sign-off's mutant draws left survivors in the reworked partition's RTL. At the
   ordering level, 19 (the head window's ``!head_valid`` stuck at 1), 93 (``rotate[0]``
   stuck at 1) and 94 (``c_valid`` taking the inverted ``link_valid``) in both the work
@@ -128,9 +129,14 @@ Function
   3 of the index constant inverted in the head window's compare). Sign-off applies a
   head mutant to one head instance. The locked bench cannot take a new test, so each
   was made by hand in a copy (``build/lockstep/mutants/``, the head mutants in every
-  head instance) and run through the lockstep bench at seed 1: all six fail, 93 at the
+  head instance) and run through the lockstep bench at seed 1: all six failed, 93 at the
   port compare in cycle 30, 19, 29 and 94 on ``chain_allocated``, 3 on
-  ``chain_b_decode`` and 106 on ``retire_successor``. They stay survivors of sign-off's count.
+  ``chain_b_decode`` and 106 on ``retire_successor``. They stay survivors of sign-off's
+  count. This result was read again later and does not stand: five of the six failed
+  only on the partition's assertions, which sign-off's mutants do not carry, and the
+  copies were not the mutants as drawn. ``runs/2026-12-26_ordering_mutant_survivors.rst``
+  gives the mutants as drawn, the bench's pairs phase that now catches them at the
+  ports, and ``make ordering-lockstep-mutants``.
 - The ordering Murphi model carries the successor flag and asserts that it decides the
   tail clear as the tail compare did (4,127 states, as before); a copy without the late
   link fails.

@@ -113,7 +113,7 @@ module rrd_ordering_lockstep_tb;
   );
 
   // BENCH STATE
-  typedef enum {RANDOM, FEW_IDS, IN_ORDER, REVERSED, TAIL, DRAIN} phase_t;
+  typedef enum {RANDOM, FEW_IDS, IN_ORDER, REVERSED, TAIL, PAIRS, DRAIN} phase_t;
 
   phase_t phase = RANDOM;
   int     seed = 1;
@@ -126,6 +126,8 @@ module rrd_ordering_lockstep_tb;
   int     paired = 0;                // cycles with two releases of one ID
   int     late_links = 0;            // successor allocated in its tail's release cycle
   int     late_clears = 0;           // successor allocated in the cycle after
+  int     tail_seconds = 0;          // cycles releasing an ID's last two tags together
+  bit     tail_second_tag [512];     // tags released on rel1 as the tail of such a cycle
   longint last_release = 0;
   string  history [$];
 
@@ -161,6 +163,8 @@ module rrd_ordering_lockstep_tb;
   int     phase_ids [$];             // IDs to draw from, all 256 when empty
   int     batch [$];                 // reversed phase: tags held until the batch is full
   int     batch_size = 64;
+  int     pair_first [256];          // pairs phase: first tag of the ID's open pair, -1 if none
+  int     pair_delay_high = 600;
 
   typedef struct {
     int     id;
@@ -306,8 +310,23 @@ module rrd_ordering_lockstep_tb;
     last_release = cycle;
   endfunction
 
+  // A cycle that releases the last two tags of one ID, the tail on rel1.
+  function automatic void count_tail_second();
+    int id;
+    int tag;
+    if (rel_valid[0][0] !== 1'b1 || rel_valid[0][1] !== 1'b1 || $isunknown({rel_tag[0][0], rel_tag[0][1]})) return;
+    tag = int'(rel_tag[0][1]);
+    if (!allocated[tag] || !allocated[int'(rel_tag[0][0])]) return;
+    id = tag_id[tag];
+    if (tag_id[int'(rel_tag[0][0])] != id || id_queue[id].size() != 2) return;
+    if (id_queue[id][0] != int'(rel_tag[0][0]) || id_queue[id][1] != tag) return;
+    tail_seconds++;
+    tail_second_tag[tag] = 1'b1;
+  endfunction
+
   function automatic void observe();
     if (rst_n !== 1'b1) return;
+    count_tail_second();
     check_release(0);
     check_release(1);
     if (rel_valid[0][0] === 1'b1 && rel_valid[0][1] === 1'b1 && rel_id[0][0] == rel_id[0][1]) paired++;
@@ -466,6 +485,43 @@ module rrd_ordering_lockstep_tb;
     endcase
   endfunction
 
+  // PAIRS
+  // Each ID takes two tags with their completions held back. Once both are allocated they
+  // complete together after a random delay, so that the release takes the first as a and the
+  // second, the ID's tail, as b. The delays spread the tags in use, so that every tag comes to
+  // be such a tail. An ID is taken again only once both are released.
+  function automatic void pair_requests();
+    request_t request;
+    int free_ids [$];
+    request.due = HOLD;
+    request.trial = -1;
+    for (int id = 0; id < 256; id++)
+      if (pair_first[id] >= 0) begin
+        request.id = id;
+        requests.push_back(request);
+      end else if (id_queue[id].size() == 0)
+        free_ids.push_back(id);
+    if (free_ids.size() > 0 && outstanding() < 504) begin
+      request.id = free_ids[$urandom_range(free_ids.size() - 1)];
+      requests.push_back(request);
+      requests.push_back(request);
+    end
+  endfunction
+
+  function automatic void pair_served(input int tag);
+    int id;
+    longint at;
+    id = tag_id[tag];
+    if (pair_first[id] < 0) begin
+      pair_first[id] = tag;
+      return;
+    end
+    at = cycle + 1 + random_between(1, pair_delay_high);
+    due[pair_first[id]] = at;
+    due[tag] = at;
+    pair_first[id] = -1;
+  endfunction
+
   // REVERSED BATCHES
   // A full batch completes youngest first, four tags a cycle.
   function automatic void release_batch();
@@ -524,6 +580,7 @@ module rrd_ordering_lockstep_tb;
           trial_requests();
           background(TRIAL_ID_BASE - 1);
         end
+        PAIRS: pair_requests();
         default: ;
       endcase
       requests.shuffle();
@@ -531,6 +588,7 @@ module rrd_ordering_lockstep_tb;
       foreach (served_tag[i]) begin
         if (served_trial[i] >= 0) trial_served(served_trial[i], served_tag[i]);
         if (phase == REVERSED) batch.push_back(served_tag[i]);
+        if (phase == PAIRS) pair_served(served_tag[i]);
       end
       if (phase == REVERSED && batch.size() >= batch_size) begin
         release_batch();
@@ -584,6 +642,7 @@ module rrd_ordering_lockstep_tb;
     for (int id = 0; id < 256; id++) begin
       last_sram[id] = -1;
       last_tag[id] = -1;
+      pair_first[id] = -1;
     end
     for (int s = 0; s < TRIALS; s++) begin
       trial_id[s] = TRIAL_ID_BASE + 8 * s;
@@ -633,6 +692,11 @@ module rrd_ordering_lockstep_tb;
     delay_high = 40;
     run(TAIL, 8000);
 
+    // Pairs of one ID completed together, the tail released second
+    run(PAIRS, 12000);
+    for (int id = 0; id < 256; id++)
+      if (pair_first[id] >= 0) due[pair_first[id]] = cycle + 1;
+
     // Drain
     for (int t = 0; t < 512; t++)
       if (allocated[t] && due[t] == HOLD) due[t] = cycle + 1 + random_between(0, 20);
@@ -644,6 +708,19 @@ module rrd_ordering_lockstep_tb;
     if (paired == 0) fail("no cycle released two tags of one ID");
     if (late_links == 0) fail("no tail was released in the cycle of its successor's allocation");
     if (late_clears == 0) fail("no tail was released in the cycle before its successor's allocation");
+    begin
+      int tail_tags;
+      tail_tags = 0;
+      foreach (tail_second_tag[t]) tail_tags += int'(tail_second_tag[t]);
+      $display("LOCKSTEP tails released on rel1 beside their ID's other tag: %0d cycles, %0d of 512 tags",
+               tail_seconds, tail_tags);
+      if (tail_tags < 512) begin
+        $write("LOCKSTEP tags never released as such a tail:");
+        foreach (tail_second_tag[t]) if (!tail_second_tag[t]) $write(" %0d", t);
+        $display("");
+      end
+      if (tail_tags < 512) fail($sformatf("only %0d of 512 tags were released as such a tail", tail_tags));
+    end
     end_run();
   end
 
