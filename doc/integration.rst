@@ -177,8 +177,10 @@ Hand-off views
 
 ``make handoff`` gathers the tile as released, with the refresh lead ECO, in
 ``build/handoff/``. It needs the layouts and the sign-off runs of ``make signoff``, whose
-SPEF files it takes. Release 1.0 was gathered from the build of its release run (commit
-3b3d6d8), and ``runs/2026-12-25_release_1_0.rst`` lists every file with its SHA-256.
+SPEF files it takes. Release 1.1 was gathered from the build of its release run (a clean
+checkout of commit 4410534), and ``runs/2026-12-26_release_1_1.rst`` lists every file with
+its SHA-256. The redirector's files and the ECO database are those of release 1.0
+(``runs/2026-12-25_release_1_0.rst``) but for the SPEF files' ``*DATE`` line.
 
 .. list-table::
    :header-rows: 1
