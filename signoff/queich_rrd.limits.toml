@@ -92,7 +92,7 @@ figure = "bench_pass_latency_cycles"
 max = 7                           # top-level port to command lane, idle bank, no contention
 
 # OUTLINE
-# Frozen with the RTL: 467.856 x 170.640 um, the partitions in their row with channels under 10 um
+# Release 1.1: 467.856 x 168.480 um, the partitions in their row with channels under 10 um
 [[goal]]
 figure = "die_area_um2"
-max = 79835
+max = 78825

@@ -27,7 +27,7 @@ period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.035]
 
 # OUTLINE
-# Frozen with the RTL: 177.552 x 90.720 um, sized for 56% utilization
+# Release 1.1: 171.936 x 88.560 um, sized for 56% utilization after the area rework
 [[goal]]
 figure = "die_area_um2"
-max = 16108
+max = 15227
