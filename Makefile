@@ -1,46 +1,77 @@
 LEVELS := queich_rrd rrd_redirector rrd_ordering
 PARTITIONS := rrd_redirector rrd_ordering
 
+# SPEED GRADES
+# make GRADE=g1000 works on the 1 GHz grade: its own design files, constraints and settings,
+# results under build/g1000, and sign-off runs named LEVEL_g1000.
+GRADES := g1000
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
+CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
+SETTINGS := flow/settings$(if $(GRADE),/$(GRADE))
+RUN_SUFFIX := $(if $(GRADE),_$(GRADE))
+LAYOUT_DIR := $(BUILD)
+IMAGE_DIR := doc/images$(if $(GRADE),/$(GRADE))
+
+# A grade is a drop-in for the released tile: its floorplans take every pin from the released
+# layouts, which make signoff-GRADE builds first.
+ifdef GRADE
+PIN_DEF_rrd_redirector := build/eco/rrd_redirector/7_eco.def
+PIN_DEF_rrd_ordering := build/rrd_ordering/6_final.def
+PIN_DEF_queich_rrd := build/queich_rrd/6_final.def
+# The tile's views leave out the input drivers, which a view would count twice.
+VIEW_SDC_queich_rrd := $(BUILD)/queich_rrd/view.func.sdc
+endif
+
 include tools/tools.mk
 
 # The flow times scan_en as a signal, so that shift paths get hold repair.
-$(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(level).flow.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_$(level) := $(CONSTRAINTS)/$(level).flow.sdc))
 -include flow/flow.mk
 -include eco/eco.mk
 -include flow/eco.mk
 
 # DESIGN FILES
-design_json = $(if $(filter queich_rrd,$(1)),design.json,designs/$(1).json)
+design_json = $(if $(GRADE),designs/$(1)_$(GRADE).json,$(if $(filter queich_rrd,$(1)),design.json,designs/$(1).json))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(call design_json,$(1)) 2>/dev/null)
+
+# The grade's descriptions are generated from the released ones and committed, since signoff
+# reads them from the checkout. The redirector and the tile take the ECO's patched sources.
+GRADE_PERIOD_g1000 := 1.0
+grade_source = $(if $(filter queich_rrd,$(1)),design_eco.json,$(if $(filter rrd_redirector,$(1)),designs/rrd_redirector_eco.json,designs/$(1).json))
+$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(eval designs/$(level)_$(grade).json: $(call grade_source,$(level)) scripts/grade_design.py ; \
+  python3 scripts/grade_design.py --design $$< --period $(GRADE_PERIOD_$(grade)) --constraints constraints/$(grade) --out $$@)))
+grade-designs: $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),designs/$(level)_$(grade).json))
+.PHONY: grade-designs
 
 # SYNTHESIS
 # The top is built with the partitions as black boxes, timed by their slow views where the
 # flow has written them and by their RTL ports alone until then.
 SYNTH_OPTIONS_rrd_redirector := reset rst_n
 SYNTH_OPTIONS_rrd_ordering := reset rst_n
-partition_views := $(wildcard $(foreach p,$(PARTITIONS),build/$(p)/$(p)_slow.lib))
+partition_views := $(wildcard $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_slow.lib))
 SYNTH_OPTIONS_queich_rrd := $(foreach p,$(PARTITIONS),blackbox $(p)) $(foreach view,$(partition_views),lib $(view))
 
 define synth_level
-build/$(1)/synth.v: $(call stamp,$(call design_json,$(1)) $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl \
+$(BUILD)/$(1)/synth.v: $(call stamp,$(call design_json,$(1)) $(call design_files,$(1)) $(CONSTRAINTS)/$(1).func.sdc tools/synth.tcl \
   $(if $(filter queich_rrd,$(1)),$(partition_views)))
 	@test -n "$(call design_files,$(1))" || { echo "$(call design_json,$(1)) names no RTL files"; false; }
-	mkdir -p build/$(1)/synth
-	printf '%s\n' $(call design_files,$(1)) > build/$(1)/synth/sources.f
-	$$(call synthesize,$(1),build/$(1)/synth/sources.f,constraints/$(1).func.sdc,$$@,build/$(1)/synth,$(SYNTH_OPTIONS_$(1)))
+	mkdir -p $(BUILD)/$(1)/synth
+	printf '%s\n' $(call design_files,$(1)) > $(BUILD)/$(1)/synth/sources.f
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth/sources.f,$(CONSTRAINTS)/$(1).func.sdc,$$@,$(BUILD)/$(1)/synth,$(SYNTH_OPTIONS_$(1)))
 
-build/$(1)/synth/cells.txt: build/$(1)/synth.v tools/cells.awk
-	$$(call count_cells,build/$(1)/synth/usage.txt,$(1),$$@)
+$(BUILD)/$(1)/synth/cells.txt: $(BUILD)/$(1)/synth.v tools/cells.awk
+	$$(call count_cells,$(BUILD)/$(1)/synth/usage.txt,$(1)$(RUN_SUFFIX),$$@)
 
-synth-$(1): build/$(1)/synth.v
+synth-$(1): $(BUILD)/$(1)/synth.v
 .PHONY: synth-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
-cells: $(foreach level,$(LEVELS),build/$(level)/synth/cells.txt)
+cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cells.txt)
 	@cat $^
 
 # A count with a third of its cells in SLVT: the summary must fail on it.
@@ -49,9 +80,9 @@ cells-bad:
 
 # CELL GROUPS
 # Where the ordering partition's synthesized cells go, by the registers that each cell feeds.
-cell-groups: build/rrd_ordering/synth.v scripts/cell_groups.py scripts/cell_groups_rrd_ordering.json
+cell-groups: $(BUILD)/rrd_ordering/synth.v scripts/cell_groups.py scripts/cell_groups_rrd_ordering.json
 	python3 scripts/cell_groups.py $< --top rrd_ordering --groups scripts/cell_groups_rrd_ordering.json \
-	  --liberty $(STD_LIBERTY) $(MACRO_LIBERTY) --json build/rrd_ordering/synth/cell_groups.json
+	  --liberty $(STD_LIBERTY) $(MACRO_LIBERTY) --json $(BUILD)/rrd_ordering/synth/cell_groups.json
 
 # A netlist with a cell that the libraries do not hold: the attribution must fail on it.
 cell-groups-bad:
@@ -82,19 +113,19 @@ equiv-bad: equiv
 # NETLIST CHECKS
 # Scan flush and four-state run on each level's final netlist. The top links in the partitions'
 # netlists, so its chains run through every level.
-FINAL_NETLIST_rrd_redirector ?= build/rrd_redirector/6_final.v
-FINAL_NETLIST_rrd_ordering ?= build/rrd_ordering/6_final.v
-FINAL_NETLIST_queich_rrd ?= build/queich_rrd/6_final.v
+FINAL_NETLIST_rrd_redirector ?= $(BUILD)/rrd_redirector/6_final.v
+FINAL_NETLIST_rrd_ordering ?= $(BUILD)/rrd_ordering/6_final.v
+FINAL_NETLIST_queich_rrd ?= $(BUILD)/queich_rrd/6_final.v
 final_links = $(if $(filter queich_rrd,$(1)),$(foreach p,$(PARTITIONS),--link $(FINAL_NETLIST_$(p))))
 
 define netlist_checks
 scan-flush-$(1):
 	python3 scripts/scan_flush.py --netlist $$(FINAL_NETLIST_$(1)) $$(call final_links,$(1)) \
-	  --design $(call design_json,$(1)) --out build/scan/$(1)$$(NETLIST_CHECK_SUFFIX) --simulate '$$(netlist_simulation)'
+	  --design $(call design_json,$(1)) --out $(BUILD)/scan/$(1)$$(NETLIST_CHECK_SUFFIX) --simulate '$$(netlist_simulation)'
 
 xstate-$(1):
 	python3 scripts/xstate_check.py --level $(1) --netlist $$(FINAL_NETLIST_$(1)) $$(call final_links,$(1)) \
-	  --design $(call design_json,$(1)) --out build/xstate/$(1)$$(NETLIST_CHECK_SUFFIX) --simulate '$$(netlist_simulation)'
+	  --design $(call design_json,$(1)) --out $(BUILD)/xstate/$(1)$$(NETLIST_CHECK_SUFFIX) --simulate '$$(netlist_simulation)'
 
 .PHONY: scan-flush-$(1) xstate-$(1)
 endef
@@ -116,17 +147,17 @@ xstate-bad:
 
 # Placed netlists with the scan outputs kept, for running the checks before the final ones exist:
 # make scan-flush PLACED_CHECK=1
-build/scan/%.placed.v: build/%/3_detail_place.odb scripts/scan_placed_netlist.tcl
-	mkdir -p build/scan
-	export PLATFORM_DIR=$(ASAP7) PLACED_DEF=$(abspath build/$*/3_detail_place.def) NETLIST=$(abspath $@) DROP_PORTS= \
-	  PARTITION_LEFS="$(if $(filter queich_rrd,$*),$(foreach p,$(PARTITIONS),$(abspath build/$(p)/$(p).lef)))" \
+$(BUILD)/scan/%.placed.v: $(BUILD)/%/3_detail_place.odb scripts/scan_placed_netlist.tcl
+	mkdir -p $(BUILD)/scan
+	export PLATFORM_DIR=$(ASAP7) PLACED_DEF=$(abspath $(BUILD)/$*/3_detail_place.def) NETLIST=$(abspath $@) DROP_PORTS= \
+	  PARTITION_LEFS="$(if $(filter queich_rrd,$*),$(foreach p,$(PARTITIONS),$(abspath $(BUILD)/$(p)/$(p).lef)))" \
 	  PLACED_NETLIST_SCRIPT=$(abspath scripts/placed_netlist.tcl); \
-	  $(call LAYOUT_TOOL_RUN,$(abspath scripts/scan_placed_netlist.tcl),$(abspath build/scan/$*.netlist.log))
+	  $(call LAYOUT_TOOL_RUN,$(abspath scripts/scan_placed_netlist.tcl),$(abspath $(BUILD)/scan/$*.netlist.log))
 
 ifdef PLACED_CHECK
-$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) := build/scan/$(level).placed.v))
-$(foreach level,$(LEVELS),$(eval scan-flush-$(level) xstate-$(level): $(foreach l,$(LEVELS),build/scan/$(l).placed.v)))
-scan-flush-bad xstate-bad: build/scan/rrd_redirector.placed.v
+$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) := $(BUILD)/scan/$(level).placed.v))
+$(foreach level,$(LEVELS),$(eval scan-flush-$(level) xstate-$(level): $(foreach l,$(LEVELS),$(BUILD)/scan/$(l).placed.v)))
+scan-flush-bad xstate-bad: $(BUILD)/scan/rrd_redirector.placed.v
 endif
 
 .PHONY: scan-flush xstate scan-flush-bad xstate-bad
@@ -147,7 +178,7 @@ define layout_check_level
 check-layout-$(1): $(call layout_check_def,$(1)) $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_DIR)/$(p)/$(p).lef) \
   scripts/check_layout.py scripts/check_floorplan.py
 	mkdir -p $(LAYOUT_CHECK_DIR)
-	python3 scripts/check_layout.py --settings flow/settings/$(1).tcl --def $(call layout_check_def,$(1)) --platform $(PLATFORM_DIR) \
+	python3 scripts/check_layout.py --settings $(SETTINGS)/$(1).tcl --def $(call layout_check_def,$(1)) --platform $(PLATFORM_DIR) \
 	  $(foreach p,$(call flow_partitions,$(1)),--lef $(LAYOUT_DIR)/$(p)/$(p).lef) > $(LAYOUT_CHECK_DIR)/$(1).txt; \
 	  status=$$$$?; cat $(LAYOUT_CHECK_DIR)/$(1).txt; exit $$$$status
 
@@ -157,7 +188,7 @@ $(LAYOUT_CHECK_DIR)/$(1)/clock_tree_%.txt: $(call clock_odb,$(1)) $(if $(filter 
   $(foreach p,$(call flow_partitions,$(1)),$(LAYOUT_CHECK_DIR)/$(p)/clock_tree_%.txt)
 	mkdir -p $$(@D)
 	$(call flow_env,$(1)) FLOW_INPUT=$(abspath $(call clock_odb,$(1))) FLOW_CORNER=$$* FLOW_CLOCK_TREE=1 \
-	  FLOW_SDC=$(abspath constraints/$(1).func.sdc) \
+	  FLOW_SDC=$(abspath $(CONSTRAINTS)/$(1).func.sdc) \
 	  CLOCK_SPEF=$(if $(filter estimate,$(CLOCK_PARASITICS)),estimate,$(subst %,$$*,$(abspath $(call clock_spef,$(1))))) \
 	  CLOCK_TABLE_DIR=$(abspath $(LAYOUT_CHECK_DIR)); \
 	  $$(call LAYOUT_TOOL_RUN,$(abspath scripts/clock_tree_report.tcl),$$(@D)/clock_tree_$$*.log)
@@ -173,10 +204,10 @@ check-layout: $(foreach level,$(LEVELS),check-layout-$(level))
 clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
 
 # The top's static IR drop and the worst partition's must add up to at most 3% on each rail.
-check-ir: $(SIGNOFF_DIR)/queich_rrd/report.json $(foreach p,$(PARTITIONS),$(SIGNOFF_DIR)/$(p)/report.json) scripts/check_ir_budget.py
+check-ir: $(SIGNOFF_DIR)/queich_rrd$(RUN_SUFFIX)/report.json $(foreach p,$(PARTITIONS),$(SIGNOFF_DIR)/$(p)$(RUN_SUFFIX)/report.json) scripts/check_ir_budget.py
 	mkdir -p $(LAYOUT_CHECK_DIR)
-	python3 scripts/check_ir_budget.py --top $(SIGNOFF_DIR)/queich_rrd/report.json \
-	  $(foreach p,$(PARTITIONS),--partition $(SIGNOFF_DIR)/$(p)/report.json) > $(LAYOUT_CHECK_DIR)/ir_budget.txt; \
+	python3 scripts/check_ir_budget.py --top $(SIGNOFF_DIR)/queich_rrd$(RUN_SUFFIX)/report.json \
+	  $(foreach p,$(PARTITIONS),--partition $(SIGNOFF_DIR)/$(p)$(RUN_SUFFIX)/report.json) > $(LAYOUT_CHECK_DIR)/ir_budget.txt; \
 	  status=$$?; cat $(LAYOUT_CHECK_DIR)/ir_budget.txt; exit $$status
 
 # A redirector with 17% utilization, SLVT cells at 40% and a settings file at 60%; a top with an
@@ -213,7 +244,6 @@ clock-report-bad: $(LAYOUT_DIR)/rrd_redirector/3_detail_place.odb
 .PHONY: check-layout clock-report check-ir check-layout-bad clock-report-bad
 
 # HAND-OFF
-# HAND-OFF
 # The views that chip integration takes, one folder a level, from the ECO'd tile: the ECO'd
 # redirector, the frozen ordering partition and the frozen top merged with the ECO'd
 # redirector. SPEF comes at each corner from the sign-off runs, which extract them.
@@ -224,11 +254,29 @@ handoff_views = $(1)/$(2).gds $(1)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(1
 define handoff_level
 handoff-$(1): $(call handoff_views,$(2),$(1)) $(3) $(call handoff_spef,$(1),$(4))
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(call handoff_views,$(2),$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(call handoff_views,$(2),$(1)) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
 	cp $(3) $(HANDOFF_DIR)/$(1)/$(1).v
 	$$(foreach code,SS TT FF,cp $(SIGNOFF_DIR)/$(4)/parasitics/$$(code).spef $(HANDOFF_DIR)/$(1)/$(1)_$$(code).spef &&) true
 .PHONY: handoff-$(1)
 endef
+ifdef GRADE
+# A grade's views, one folder a level under build/handoff/GRADE, with its flat timing reports
+# and sign-off reports.
+HANDOFF_DIR := build/handoff/$(GRADE)
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level),$(LAYOUT_DIR)/$(level),$(LAYOUT_DIR)/$(level)/6_final.v,$(level)$(RUN_SUFFIX))))
+
+$(VIEW_SDC_queich_rrd): $(CONSTRAINTS)/queich_rrd.func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+handoff-reports:
+	rm -rf $(HANDOFF_DIR)/flat_timing $(HANDOFF_DIR)/signoff
+	mkdir -p $(HANDOFF_DIR)/flat_timing $(HANDOFF_DIR)/signoff
+	cp $(FLAT_DIR)/*_summary.txt $(FLAT_DIR)/*.rpt $(HANDOFF_DIR)/flat_timing/
+	for level in $(LEVELS); do cp $(SIGNOFF_DIR)/$$level$(RUN_SUFFIX)/report.json $(HANDOFF_DIR)/signoff/$$level$(RUN_SUFFIX).json; done
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-reports
+else
 $(eval $(call handoff_level,rrd_redirector,$(ECO_RESULTS),$(ECO_RESULTS)/7_eco.v,rrd_redirector_eco))
 $(eval $(call handoff_level,rrd_ordering,$(LAYOUT_DIR)/rrd_ordering,$(LAYOUT_DIR)/rrd_ordering/6_final.v,rrd_ordering))
 $(eval $(call handoff_level,queich_rrd,$(ECO_TOP_RESULTS),$(LAYOUT_DIR)/queich_rrd/6_final.v,queich_rrd_eco))
@@ -242,6 +290,8 @@ handoff-reports: $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.def
 	for run in rrd_redirector_eco rrd_ordering queich_rrd_eco; do cp $(SIGNOFF_DIR)/$$run/report.json $(HANDOFF_DIR)/signoff/$$run.json; done
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-reports
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff || exit 1; done
+endif
 .PHONY: handoff-reports
 
 # FLAT TIMING
@@ -254,14 +304,14 @@ FLAT_INSTANCES := u_redirector_0:rrd_redirector u_redirector_1:rrd_redirector u_
   u_redirector_3:rrd_redirector u_ordering:rrd_ordering
 flat_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # A level's netlist and parasitics come from its sign-off run, FLAT_RUN_<level> naming another.
-flat_source = $(SIGNOFF_DIR)/$(or $(FLAT_RUN_$(1)),$(1))
+flat_source = $(SIGNOFF_DIR)/$(or $(FLAT_RUN_$(1)),$(1)$(RUN_SUFFIX))
 flat_netlists = $(foreach level,$(PARTITIONS) queich_rrd,$(call flat_source,$(level))/layout/final.v)
 flat_spefs = $(foreach level,$(PARTITIONS) queich_rrd,$(call flat_source,$(level))/parasitics/$(call flat_code,$(1)).spef)
 
 define flat_run
-$(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl constraints/queich_rrd.$(1).sdc $(flat_netlists) $(call flat_spefs,$(2))
+$(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl $(CONSTRAINTS)/queich_rrd.$(1).sdc $(flat_netlists) $(call flat_spefs,$(2))
 	mkdir -p $(FLAT_DIR)
-	export FLAT_TOP=queich_rrd FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath constraints/queich_rrd.$(1).sdc) \
+	export FLAT_TOP=queich_rrd FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath $(CONSTRAINTS)/queich_rrd.$(1).sdc) \
 	  FLAT_NETLISTS="$(abspath $(flat_netlists))" \
 	  FLAT_TOP_SPEF=$(abspath $(call flat_source,queich_rrd)/parasitics/$(call flat_code,$(2)).spef) \
 	  FLAT_INSTANCE_SPEF="$(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) $(abspath $(call flat_source,$(word 2,$(subst :, ,$(pair))))/parasitics/$(call flat_code,$(2)).spef))" \
@@ -274,29 +324,30 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLA
 	@cat $^
 
 # SIGN-OFF
-early-rrd_redirector: build/rrd_redirector/3_detail_place.odb
-	signoff run signoff/rrd_redirector.toml --early build/rrd_redirector/3_detail_place.def
+# The grade's levels are judged from their netlists, since CI does not place them.
+early-rrd_redirector: $(BUILD)/rrd_redirector/$(if $(GRADE),synth.v,3_detail_place.odb)
+	signoff run signoff/rrd_redirector$(RUN_SUFFIX).toml --early $(if $(GRADE),$<,$(BUILD)/rrd_redirector/3_detail_place.def)
 
-early-rrd_ordering: build/rrd_ordering/synth.v
-	signoff run signoff/rrd_ordering.toml --early $<
+early-rrd_ordering: $(BUILD)/rrd_ordering/synth.v
+	signoff run signoff/rrd_ordering$(RUN_SUFFIX).toml --early $<
 
-early-queich_rrd: build/queich_rrd/synth.v
-	signoff run signoff/queich_rrd.toml --early $<
+early-queich_rrd: $(BUILD)/queich_rrd/synth.v
+	signoff run signoff/queich_rrd$(RUN_SUFFIX).toml --early $<
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-$(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(level).bench))
+$(foreach level,$(LEVELS),$(eval bench-$(level): ; signoff run signoff/$(level)$(RUN_SUFFIX).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(level)$(RUN_SUFFIX).bench))
 
 # A whole run at each level, the partitions first, since the top's run reads theirs. Each run
 # leaves its verdict in LEVEL.status, and make signoff goes on to the project's own checks
 # whatever it was, then fails if anything did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 define signoff_level
-signoff-$(1): $(or $(SIGNOFF_INPUTS_$(1)),$(LAYOUT_DIR)/$(1)/$(1).gds) $(if $(filter queich_rrd%,$(1)),signoff/queich_rrd.power.toml)
+signoff-$(1): $(or $(SIGNOFF_INPUTS_$(1)),$(LAYOUT_DIR)/$(1)/$(1).gds) $(if $(filter queich_rrd%,$(1)),signoff/queich_rrd$(RUN_SUFFIX).power.toml)
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_DIR)/$(1).status
-	tail -1 $(SIGNOFF_DIR)/$(1).log
-	test "$$$$(cat $(SIGNOFF_DIR)/$(1).status)" = 0
+	signoff run signoff/$(1)$(RUN_SUFFIX).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1)$(RUN_SUFFIX).log 2>&1; echo $$$$? > $(SIGNOFF_DIR)/$(1)$(RUN_SUFFIX).status
+	tail -1 $(SIGNOFF_DIR)/$(1)$(RUN_SUFFIX).log
+	test "$$$$(cat $(SIGNOFF_DIR)/$(1)$(RUN_SUFFIX).status)" = 0
 .PHONY: signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
@@ -318,7 +369,7 @@ scan-flush-eco xstate-eco: %-eco: $(ECO_RESULTS)/7_eco.v
 .PHONY: flat-timing-eco scan-flush-eco xstate-eco
 
 # The top's supply feed points follow its routed grid; the generated file is committed.
-signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/power_sources.py
+signoff/queich_rrd$(RUN_SUFFIX).power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py --def $< --out $@
 
 # The layouts come first, the partitions side by side under make -jN, then the top in a make
@@ -326,7 +377,7 @@ signoff/queich_rrd.power.toml: $(LAYOUT_DIR)/queich_rrd/6_final.def scripts/powe
 # starts, and without them its netlist is not the one the layout is built from. The signoff
 # runs then follow one at a time, and the ECO's steps after the frozen design's.
 partition-layouts: $(foreach p,$(PARTITIONS),$(LAYOUT_DIR)/$(p)/$(p).gds abstract-$(p))
-layouts: $(foreach level,$(LEVELS),$(LAYOUT_DIR)/$(level)/$(level).gds) signoff/queich_rrd.power.toml
+layouts: $(foreach level,$(LEVELS),$(LAYOUT_DIR)/$(level)/$(level).gds) signoff/queich_rrd$(RUN_SUFFIX).power.toml
 .PHONY: partition-layouts layouts
 
 SIGNOFF_STEPS := partition-layouts layouts signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
@@ -337,6 +388,15 @@ signoff:
 	status=0; for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
+
+# A grade's whole runs, after the released layouts that its floorplans and freeze read, then
+# the project's own checks on the grade.
+GRADE_SIGNOFF_STEPS := partition-layouts layouts signoff-rrd_redirector signoff-rrd_ordering signoff-queich_rrd \
+  check-layout clock-report check-ir scan-flush xstate flat-timing
+$(foreach grade,$(GRADES),$(eval signoff-$(grade): ; \
+  $$(MAKE) partition-layouts && $$(MAKE) layouts && $$(MAKE) eco-layouts || exit 1; \
+  status=0; for step in $$(GRADE_SIGNOFF_STEPS); do $$(MAKE) GRADE=$(grade) $$$$step || { echo "make signoff-$(grade): $$$$step failed"; status=1; }; done; exit $$$$status))
+.PHONY: $(foreach grade,$(GRADES),signoff-$(grade))
 
 # MODELS
 model:
@@ -419,7 +479,7 @@ picker-bad: picker
 
 # CI
 # The netlist checks' failing cases, on the placed redirector where CI has no final netlist
-netlist-checks-bad: build/scan/rrd_redirector.placed.v
+netlist-checks-bad: $(BUILD)/scan/rrd_redirector.placed.v
 	$(MAKE) scan-flush-bad xstate-bad FINAL_NETLIST_rrd_redirector=$<
 
 ci: bench bench-eco picker picker-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \

@@ -10,6 +10,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+# Where the settings ask for it, the slack that paths keep beyond their aim goes to leakage,
+# which takes cells off the critical paths back to slower thresholds.
+if {[info exists recover_power]} {
+  repair_timing -recover_power $recover_power
+}
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -55,6 +55,10 @@ if {[info exists partition_row]} {
     $level $cell_area $macro_area $utilization $core_area $core_width $core_height \
     [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
 }
+# A speed grade is a drop-in for the released block, so it keeps the released outline.
+if {[info exists die_outline]} {
+  lassign $die_outline die_width die_height
+}
 set core [lmap value [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] {format %.3f $value}]
 puts [format "Outline %s: die %.3f x %.3f, core %s" $level $die_width $die_height $core]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site

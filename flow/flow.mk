@@ -5,11 +5,12 @@ FLOW_TOP_LEVEL := queich_rrd
 FLOW_LEVELS := $(FLOW_PARTITION_LEVELS) $(FLOW_TOP_LEVEL)
 FLOW_THREADS = $(LAYOUT_THREADS)
 LAYOUT_DIR ?= build
+SETTINGS ?= flow/settings
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_VIEWER ?= openroad
 IMAGE_DIR ?= doc/images
 IMAGE_SCALER ?= convert
-flow_netlist = $(or $(NETLIST_$(1)),build/$(1)/synth.v)
+flow_netlist = $(or $(NETLIST_$(1)),$(LAYOUT_DIR)/$(1)/synth.v)
 flow_sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
 flow_partitions = $(if $(filter $(FLOW_TOP_LEVEL),$(1)),$(FLOW_PARTITION_LEVELS))
 VIEW_CORNERS := slow typical fast
@@ -32,7 +33,7 @@ FORCE:
 # the stage script and the log file, with the FLOW_* variables in the environment.
 LAYOUT_TOOL_RUN ?= $(error LAYOUT_TOOL_RUN is not defined: tools/tools.mk must provide the layout tool's run macro)
 
-flow_env = export FLOW_LEVEL=$(1) FLOW_DIR=$(abspath flow) FLOW_RESULTS=$(abspath $(LAYOUT_DIR)/$(1)) \
+flow_env = export FLOW_LEVEL=$(1) FLOW_DIR=$(abspath flow) FLOW_SETTINGS=$(abspath $(SETTINGS)/$(1).tcl) FLOW_RESULTS=$(abspath $(LAYOUT_DIR)/$(1)) \
   FLOW_ROOT=$(abspath $(LAYOUT_DIR)) FLOW_NETLIST=$(abspath $(call flow_netlist,$(1))) \
   FLOW_SDC=$(abspath $(call flow_sdc,$(1))) FLOW_PARTITIONS="$(call flow_partitions,$(1))" \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS))
@@ -41,9 +42,11 @@ routed_env = FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1
 GDS_MERGE ?= $(PYTHON_EXE) scripts/def_to_gds.py
 
 define flow_level
-$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call stamp,$(call flow_floorplan_scripts,$(1)) flow/load.tcl flow/settings/$(1).tcl $(call flow_netlist,$(1)) $(call flow_sdc,$(1))) $(call flow_abstracts,$(1))
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call stamp,$(call flow_floorplan_scripts,$(1)) flow/load.tcl $(SETTINGS)/$(1).tcl $(call flow_netlist,$(1)) $(call flow_sdc,$(1))) $(call flow_abstracts,$(1)) \
+  $(if $(PIN_DEF_$(1)),$(call stamp,$(PIN_DEF_$(1))))
 	mkdir -p $$(@D)/logs
-	$(call flow_env,$(1)) FLOW_INPUT=netlist; $$(call LAYOUT_TOOL_RUN,$(abspath flow/floorplan.tcl),$$(@D)/logs/1_floorplan.log)
+	$(call flow_env,$(1)) FLOW_INPUT=netlist $(if $(PIN_DEF_$(1)),FLOW_PIN_DEF=$(abspath $(PIN_DEF_$(1)))); \
+	  $$(call LAYOUT_TOOL_RUN,$(abspath flow/floorplan.tcl),$$(@D)/logs/1_floorplan.log)
 
 $(LAYOUT_DIR)/$(1)/2_global_place.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb $(call stamp,flow/global_place.tcl flow/scan_stitch.tcl)
 	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/global_place.tcl),$$(@D)/logs/2_global_place.log)
@@ -70,12 +73,12 @@ $(LAYOUT_DIR)/$(1)/$(1).gds: $(LAYOUT_DIR)/$(1)/6_final.def $(call stamp,scripts
 	  > $$(@D)/logs/7_gds.log 2>&1 || { tail -20 $$(@D)/logs/7_gds.log; false; }
 
 # Each corner's view is written in a session of its own, and the LEF with the slow view.
-$(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_slow.lib &: $(LAYOUT_DIR)/$(1)/6_final.odb $(LAYOUT_DIR)/$(1)/6_final.spef $(call stamp,flow/abstract.tcl flow/load.tcl)
-	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNER=slow FLOW_CLOCK_TREE=1; \
+$(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_slow.lib &: $(LAYOUT_DIR)/$(1)/6_final.odb $(LAYOUT_DIR)/$(1)/6_final.spef $(call stamp,flow/abstract.tcl flow/load.tcl) $(VIEW_SDC_$(1))
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNER=slow FLOW_CLOCK_TREE=1 $(if $(VIEW_SDC_$(1)),FLOW_SDC=$(abspath $(VIEW_SDC_$(1)))); \
 	  $$(call LAYOUT_TOOL_RUN,$(abspath flow/abstract.tcl),$$(@D)/logs/7_abstract_slow.log)
 
-$(foreach corner,typical fast,$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib): $(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/6_final.odb $(LAYOUT_DIR)/$(1)/6_final.spef $(call stamp,flow/abstract.tcl flow/load.tcl)
-	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNER=$$* FLOW_CLOCK_TREE=1; \
+$(foreach corner,typical fast,$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib): $(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/6_final.odb $(LAYOUT_DIR)/$(1)/6_final.spef $(call stamp,flow/abstract.tcl flow/load.tcl) $(VIEW_SDC_$(1))
+	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNER=$$* FLOW_CLOCK_TREE=1 $(if $(VIEW_SDC_$(1)),FLOW_SDC=$(abspath $(VIEW_SDC_$(1)))); \
 	  $$(call LAYOUT_TOOL_RUN,$(abspath flow/abstract.tcl),$$(@D)/logs/7_abstract_$$*.log)
 
 abstract-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(call flow_views,$(1))
@@ -97,7 +100,7 @@ global-route-$(1): $(LAYOUT_DIR)/$(1)/5_global_route.odb
 route-$(1): $(LAYOUT_DIR)/$(1)/6_final.odb
 gds-$(1): $(LAYOUT_DIR)/$(1)/$(1).gds
 check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/3_detail_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings/$(1).tcl --def $(LAYOUT_DIR)/$(1)/3_detail_place.def \
+	python3 scripts/check_floorplan.py --settings $(SETTINGS)/$(1).tcl --def $(LAYOUT_DIR)/$(1)/3_detail_place.def \
 	  --floorplan $(LAYOUT_DIR)/$(1)/1_floorplan.def --platform $(PLATFORM_DIR) $(foreach p,$(call flow_partitions,$(1)),--lef $(LAYOUT_DIR)/$(p)/$(p).lef)
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) gds-$(1) check-floorplan-$(1) abstract-$(1)
 endef

@@ -3,7 +3,7 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 file mkdir $reports
-source $::env(FLOW_DIR)/settings/$level.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$::env(FLOW_DIR)/settings/$level.tcl"}]
 set_thread_count $::env(FLOW_THREADS)
 
 proc vt_files {pattern} {
@@ -102,6 +102,17 @@ if {$power_top_layer eq "M9"} {
 set_dont_use $dont_use
 if {$::env(FLOW_INPUT) ne "netlist"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# OPTIMIZATION EFFORT
+# A level that asks for more than the default effort takes the layout tool's own settings for it
+# from the tool's hook file.
+if {[info exists optimization_effort]} {
+  if {![info exists ::env(FLOW_HOOKS)] || ![file exists $::env(FLOW_HOOKS)/optimization.tcl]} {
+    error "$level asks for optimization effort $optimization_effort, and the layout tool has no optimization hook"
+  }
+  source $::env(FLOW_HOOKS)/optimization.tcl
+  optimization_effort $optimization_effort
 }
 
 proc blocks_of_master {pattern} {

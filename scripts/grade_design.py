@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Design description of a speed grade: the main clock's period and the grade's constraints.")
+    parser.add_argument("--design", required=True, help="the released level's description")
+    parser.add_argument("--period", required=True, type=float, help="main clock period in ns")
+    parser.add_argument("--constraints", required=True, help="folder with the grade's SDC files")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        raise SystemExit(f"{args.design}: expected one clock on port clk, found {len(clocks)}")
+    clocks[0]["period_ns"] = args.period
+    clocks[0]["target_ns"] = args.period
+
+    sdc = []
+    for path in design["flow"]["sdc"]:
+        moved = os.path.join(args.constraints, os.path.basename(path))
+        if not os.path.isfile(moved):
+            raise SystemExit(f"{args.design}: the grade has no {moved}")
+        sdc.append(moved)
+    design["flow"]["sdc"] = sdc
+
+    with open(args.out, "w") as handle:
+        handle.write(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
