@@ -29,6 +29,7 @@ include tools/tools.mk
 $(foreach level,$(LEVELS),$(eval SDC_$(level) := $(CONSTRAINTS)/$(level).flow.sdc))
 -include flow/flow.mk
 -include eco/eco.mk
+include tb/starvation.mk
 -include flow/eco.mk
 
 # DESIGN FILES
@@ -482,7 +483,7 @@ picker-bad: picker
 netlist-checks-bad: $(BUILD)/scan/rrd_redirector.placed.v
 	$(MAKE) scan-flush-bad xstate-bad FINAL_NETLIST_rrd_redirector=$<
 
-ci: bench bench-eco picker picker-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+ci: bench bench-eco redirector-starvation redirector-starvation-bad picker picker-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
   check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth

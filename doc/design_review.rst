@@ -264,8 +264,10 @@ refresh run on the patched copy.
        144n slots that have a free window entry and no REFpb, and within 160n cycles
        with a free window entry throughout, while its bank stays eligible. The
        exclusions are listed in *Starvation rule*.
-     - open: derived only. The redirector pipeline model has no liveness check, and no
-       bench run measures the bound.
+     - ``make redirector-starvation`` on the patched redirector, seeds 1 to 3: worst clean
+       waits of 144n slots at every n from 1 to 16 and 159 cycles at n = 1, none over the
+       bound. The pipeline model still has no liveness check, and the excluded cases are
+       reported, not judged (``runs/2026-12-26_drain_starvation.rst``).
    * - E8
      - The smallest-queue search over an empty candidate set at a round's end, and L7's
        outcome at a round boundary, were not given.

@@ -560,7 +560,10 @@ excludes:
   after which the count also starts again,
 - cycles with the window full, which only the scheduler's completions end.
 
-The bound is derived from the RTL. The testbench does not measure it.
+The bound is derived from the RTL. A directed bench (``make redirector-starvation``) measures
+it on the redirector with the refresh lead. The slot bound is reached exactly at every
+position, and the cycle bound came within one cycle at n = 1
+(``runs/2026-12-26_drain_starvation.rst``).
 
 Refresh picker
 --------------

@@ -56,3 +56,4 @@
 | 2026-12-26 | release_1_1 | all levels | flat timing, frozen and ECO'd tile, both modes, SS and FF (record run of 3c67ee9) | +57.9 / +55.6 | 0 | +10.7 / +10.9 | | | | |
 | 2026-12-26 | ordering_mutant_survivors | rrd_ordering | lockstep bench with the pairs phase, survivors as drawn (seeds 1 to 10): 19, 93, 94 and top 3 caught at 10 of 10, top 29 at 7 of 10; seeds 1 to 40 without a mutant identical to release 1.0 | | | | | | | |
 | 2026-12-26 | release_1_1 | all levels | make signoff with --release, clean checkout of 4410534: SIGNOFF PASS at rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco and queich_rrd_eco, record check passes at all five, every figure equal to the record run; own checks, eco-share and flat timing pass; 156 min; hand-off gathered from its build | +58.5 / +58.0 / +69.1 | 0 | +10.7 / +11.1 / +10.9 | 0 | 0 | 18,060 / 53,474 / 15,673 placed | 2,517 / 8,446 / 2,076 cells |
+| 2026-12-26 | drain_starvation | rrd_redirector (ECO) | make redirector-starvation, seeds 1 to 3, directed bench on the patched redirector: worst clean waits 144n slots at n = 1 to 16, 159 cycles at n = 1 (bounds 144n and 160n); failing cases (no starvation rule, bounds cut to 143 slots and 158 cycles) fail | | | | | | | |
