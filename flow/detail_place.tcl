@@ -8,12 +8,17 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # REPAIR
 estimate_parasitics -placement
+# Where the settings hold the fastest cells back, repair first works without them, and only the
+# paths that still fail may then take them, which keeps their share down.
+if {[info exists late_vt_cells]} {
+  set_dont_use $late_vt_cells
+}
 repair_design
 repair_timing -setup -repair_tns 100
-# Where the settings ask for it, the slack that paths keep beyond their aim goes to leakage,
-# which takes cells off the critical paths back to slower thresholds.
-if {[info exists recover_power]} {
-  repair_timing -recover_power $recover_power
+if {[info exists late_vt_cells]} {
+  unset_dont_use $late_vt_cells
+  set_dont_use $dont_use
+  repair_timing -setup -repair_tns 100
 }
 
 # DETAILED PLACEMENT
