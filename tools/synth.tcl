@@ -51,13 +51,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 16
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-# A level may ask for more effort or another goal; each builds the default too and keeps the better netlist.
-set build_options {}
-foreach {key value} $options {
-  if {$key eq "effort"} { lappend build_options -effort $value }
-  if {$key eq "goal"} { lappend build_options -goal $value }
-}
-synthesize {*}$build_options -stages $reports/stages
+synthesize -stages $reports/stages
 write_hints $reports/hints
 write_netlist $netlist
 write_register_record $reports/registers.tsv
