@@ -42,7 +42,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 GRADE_PERIOD_g1000 := 1.0
 grade_source = $(if $(filter queich_rrd,$(1)),design_eco.json,$(if $(filter rrd_redirector,$(1)),designs/rrd_redirector_eco.json,designs/$(1).json))
 $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(eval designs/$(level)_$(grade).json: $(call grade_source,$(level)) scripts/grade_design.py ; \
-  python3 scripts/grade_design.py --design $$< --period $(GRADE_PERIOD_$(grade)) --constraints constraints/$(grade) --out $$@)))
+  python3 scripts/grade_design.py --design $$< --period $(GRADE_PERIOD_$(grade)) --constraints constraints/$(grade) \
+  --choices rtl/$(grade)/rrd_grade_pkg.sv --out $$@)))
 grade-designs: $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),designs/$(level)_$(grade).json))
 .PHONY: grade-designs
 
@@ -203,6 +204,28 @@ $(foreach level,$(LEVELS),$(eval $(call layout_check_level,$(level))))
 
 check-layout: $(foreach level,$(LEVELS),check-layout-$(level))
 clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
+
+# Worst slack by path class at a stage (PATH_STAGE, placement by default; a routed stage reads
+# its extracted parasitics).
+PATH_STAGE ?= 3_detail_place
+PATH_CLASS_DIR := $(LAYOUT_DIR)/path_classes
+define path_class_level
+path-classes-$(1): $(LAYOUT_DIR)/$(1)/$(PATH_STAGE).odb scripts/worst_paths.tcl scripts/path_classes.py scripts/path_classes.json
+	mkdir -p $(PATH_CLASS_DIR)
+	$(call flow_env,$(1)) FLOW_INPUT=$(abspath $(LAYOUT_DIR)/$(1)/$(PATH_STAGE).odb) FLOW_SDC=$(abspath $(CONSTRAINTS)/$(1).func.sdc) \
+	  PATHS_OUT=$(abspath $(PATH_CLASS_DIR)/$(1)_$(PATH_STAGE).paths) PATHS_SLACK_MAX=200 \
+	  $$(if $$(filter 6_final,$(PATH_STAGE)),FLOW_CLOCK_TREE=1 PATHS_SPEF=$(abspath $(LAYOUT_DIR)/$(1)/6_final.spef)); \
+	  $$(call LAYOUT_TOOL_RUN,$(abspath scripts/worst_paths.tcl),$(PATH_CLASS_DIR)/$(1)_$(PATH_STAGE).log)
+	python3 scripts/path_classes.py $(PATH_CLASS_DIR)/$(1)_$(PATH_STAGE).paths --level $(1) --classes scripts/path_classes.json \
+	  > $(PATH_CLASS_DIR)/$(1)_$(PATH_STAGE).txt
+	cat $(PATH_CLASS_DIR)/$(1)_$(PATH_STAGE).txt
+.PHONY: path-classes-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call path_class_level,$(level))))
+
+# A paths file with a line of four fields: the classes must refuse it.
+path-classes-bad:
+	! python3 scripts/path_classes.py tests/cases/paths_bad.txt --level rrd_ordering --classes scripts/path_classes.json
 
 # The top's static IR drop and the worst partition's must add up to at most 3% on each rail.
 check-ir: $(SIGNOFF_DIR)/queich_rrd$(RUN_SUFFIX)/report.json $(foreach p,$(PARTITIONS),$(SIGNOFF_DIR)/$(p)$(RUN_SUFFIX)/report.json) scripts/check_ir_budget.py
@@ -477,6 +500,7 @@ picker:
 
 picker-bad: picker
 	! formal/picker/run.sh tests/cases/picker_cascade_off_by_one.sv
+	! formal/picker/run.sh rtl/rrd_lsb_pick_cascade.sv tests/cases/picker_prefix_short_span.sv
 
 # CI
 # The netlist checks' failing cases, on the placed redirector where CI has no final netlist

@@ -2,8 +2,10 @@
   "top": "queich_rrd",
   "files": [
     "rtl/rrd_pkg.sv",
+    "rtl/rrd_grade_pkg.sv",
     "rtl/rrd_lsb_pick_isolate.sv",
     "rtl/rrd_lsb_pick_cascade.sv",
+    "rtl/rrd_lsb_pick_prefix.sv",
     "rtl/rrd_lsb_pick.sv",
     "rtl/rrd_clock_gate.sv",
     "rtl/rrd_sync.sv",

@@ -2,8 +2,10 @@
   "top": "queich_rrd",
   "files": [
     "build/eco/src/rtl/rrd_pkg.sv",
+    "rtl/g1000/rrd_grade_pkg.sv",
     "build/eco/src/rtl/rrd_lsb_pick_isolate.sv",
     "build/eco/src/rtl/rrd_lsb_pick_cascade.sv",
+    "build/eco/src/rtl/rrd_lsb_pick_prefix.sv",
     "build/eco/src/rtl/rrd_lsb_pick.sv",
     "build/eco/src/rtl/rrd_clock_gate.sv",
     "build/eco/src/rtl/rrd_sync.sv",

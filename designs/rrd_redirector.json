@@ -4,6 +4,7 @@
     "rtl/rrd_pkg.sv",
     "rtl/rrd_lsb_pick_isolate.sv",
     "rtl/rrd_lsb_pick_cascade.sv",
+    "rtl/rrd_lsb_pick_prefix.sv",
     "rtl/rrd_lsb_pick.sv",
     "rtl/rrd_clock_gate.sv",
     "rtl/rrd_sync.sv",
@@ -29,6 +30,7 @@
   "bench": {
     "top": "queich_rrd_tb",
     "files": [
+      "rtl/rrd_grade_pkg.sv",
       "rtl/rrd_sram_128x64.sv",
       "rtl/rrd_ordering_head.sv",
       "rtl/rrd_ordering_offer.sv",

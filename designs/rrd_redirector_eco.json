@@ -4,6 +4,7 @@
     "build/eco/src/rtl/rrd_pkg.sv",
     "build/eco/src/rtl/rrd_lsb_pick_isolate.sv",
     "build/eco/src/rtl/rrd_lsb_pick_cascade.sv",
+    "build/eco/src/rtl/rrd_lsb_pick_prefix.sv",
     "build/eco/src/rtl/rrd_lsb_pick.sv",
     "build/eco/src/rtl/rrd_clock_gate.sv",
     "build/eco/src/rtl/rrd_sync.sv",
@@ -29,6 +30,7 @@
   "bench": {
     "top": "queich_rrd_tb",
     "files": [
+      "build/eco/src/rtl/rrd_grade_pkg.sv",
       "build/eco/src/rtl/rrd_sram_128x64.sv",
       "build/eco/src/rtl/rrd_ordering_head.sv",
       "build/eco/src/rtl/rrd_ordering_offer.sv",

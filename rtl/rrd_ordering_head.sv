@@ -35,7 +35,7 @@ module rrd_ordering_head (
 
   assign request = ready & window;
 
-  rrd_lsb_pick #(.WIDTH(128)) u_pick (
+  rrd_lsb_pick #(.WIDTH(128), .PREFIX(rrd_grade_pkg::PREFIX_PICK)) u_pick (
     .request (request),
     .grant   (grant)
   );

@@ -17,7 +17,7 @@ module rrd_ordering_offer (
   logic       offer;
 
   // LOWEST FREE TAG
-  rrd_lsb_pick #(.WIDTH(128)) u_pick (
+  rrd_lsb_pick #(.WIDTH(128), .PREFIX(rrd_grade_pkg::PREFIX_PICK)) u_pick (
     .request (~in_use),
     .grant   (pick)
   );

@@ -5,15 +5,26 @@ import os
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Design description of a speed grade: the main clock's period and the grade's constraints.")
+    parser = argparse.ArgumentParser(description="Design description of a speed grade: the main clock's period, the grade's constraints and its implementation choices.")
     parser.add_argument("--design", required=True, help="the released level's description")
     parser.add_argument("--period", required=True, type=float, help="main clock period in ns")
     parser.add_argument("--constraints", required=True, help="folder with the grade's SDC files")
+    parser.add_argument("--choices", required=True, help="the grade's package of implementation choices")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
+
+    # The grade's implementation choices replace the released ones, wherever the sources sit.
+    choices = 0
+    for group in (design["files"], design["bench"]["files"]):
+        for index, path in enumerate(group):
+            if os.path.basename(path) == "rrd_grade_pkg.sv":
+                group[index] = args.choices
+                choices += 1
+    if choices == 0:
+        raise SystemExit(f"{args.design}: names no rrd_grade_pkg.sv to replace")
 
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1:

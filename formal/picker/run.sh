@@ -7,6 +7,8 @@ mkdir -p "$out/src"
 cp "$root/rtl/rrd_lsb_pick_isolate.sv" "$root/formal/picker/picker_equal.sv" "$root/formal/picker/picker_equal.sby" "$out/src/"
 # an argument replaces the cascade form, to show the proof failing on a broken picker
 cp "${1:-$root/rtl/rrd_lsb_pick_cascade.sv}" "$out/src/rrd_lsb_pick_cascade.sv"
+# a second one replaces the prefix form
+cp "${2:-$root/rtl/rrd_lsb_pick_prefix.sv}" "$out/src/rrd_lsb_pick_prefix.sv"
 sed -i 's#\.\./\.\./rtl/##' "$out/src/picker_equal.sby"
 cd "$out/src"
 if ! timeout 600 sby -f --prefix "$out/proof" picker_equal.sby >"$out/sby.log" 2>&1; then
