@@ -162,6 +162,11 @@ report_clock_latency -digits 1 > $reports/4_clock_latency.rpt
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# SLVT SHARE
+if {[info exists vt_share]} {
+  source $::env(FLOW_DIR)/vt_share.tcl
+  hold_vt_share {*}$vt_share
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,12 @@ if {[info exists late_vt_cells]} {
   repair_timing -setup -repair_tns 100
 }
 
+# SLVT SHARE
+if {[info exists vt_share]} {
+  source $::env(FLOW_DIR)/vt_share.tcl
+  hold_vt_share {*}$vt_share
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -51,13 +51,13 @@ $(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call stamp,$(call flow_floorplan_scripts,$
 $(LAYOUT_DIR)/$(1)/2_global_place.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb $(call stamp,flow/global_place.tcl flow/scan_stitch.tcl)
 	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/global_place.tcl),$$(@D)/logs/2_global_place.log)
 
-$(LAYOUT_DIR)/$(1)/3_detail_place.odb: $(LAYOUT_DIR)/$(1)/2_global_place.odb $(call stamp,flow/detail_place.tcl)
+$(LAYOUT_DIR)/$(1)/3_detail_place.odb: $(LAYOUT_DIR)/$(1)/2_global_place.odb $(call stamp,flow/detail_place.tcl flow/vt_share.tcl)
 	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<); $$(call LAYOUT_TOOL_RUN,$(abspath flow/detail_place.tcl),$$(@D)/logs/3_detail_place.log)
 
-$(LAYOUT_DIR)/$(1)/4_cts.odb: $(LAYOUT_DIR)/$(1)/3_detail_place.odb $(call stamp,flow/cts.tcl)
+$(LAYOUT_DIR)/$(1)/4_cts.odb: $(LAYOUT_DIR)/$(1)/3_detail_place.odb $(call stamp,flow/cts.tcl flow/vt_share.tcl)
 	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) FLOW_CORNERS="slow fast"; $$(call LAYOUT_TOOL_RUN,$(abspath flow/cts.tcl),$$(@D)/logs/4_cts.log)
 
-$(LAYOUT_DIR)/$(1)/5_global_route.odb: $(LAYOUT_DIR)/$(1)/4_cts.odb $(call stamp,flow/global_route.tcl)
+$(LAYOUT_DIR)/$(1)/5_global_route.odb: $(LAYOUT_DIR)/$(1)/4_cts.odb $(call stamp,flow/global_route.tcl flow/vt_share.tcl)
 	$(call flow_env,$(1)) FLOW_INPUT=$$(abspath $$<) $(routed_env); $$(call LAYOUT_TOOL_RUN,$(abspath flow/global_route.tcl),$$(@D)/logs/5_global_route.log)
 
 $(LAYOUT_DIR)/$(1)/6_detail_route.odb: $(LAYOUT_DIR)/$(1)/5_global_route.odb $(call stamp,flow/detail_route.tcl)

@@ -38,7 +38,14 @@ model = ["sim/fakeregfile_64x64.v"]
 # PORT BUDGETS
 # Derived from the top floorplan in the functional constraints.
 [[timing.port]]
-name = ["alloc0_*", "alloc1_*", "done_*", "rst_n", "free_*"]
+name = ["alloc0_*", "alloc1_*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["done_*", "rst_n", "free_*"]
 modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]

@@ -32,10 +32,16 @@ set main [at_mean_arrival clk]
 # about 170 ps (clock to output 70, one repeater and wire 60, derate 10, skew between the two
 # trees 30), or 220 ps into a top register (wire 60, two gates 50, setup 50, derate 10, skew 30).
 # Both budgets are 250 ps, which leaves the top some room in placing its registers.
-set front_inputs [get_ports {alloc0_* alloc1_* done_valid[*] done_tag* rst_n}]
+set front_inputs [get_ports {done_valid[*] done_tag* rst_n}]
 set front_outputs [get_ports {free_valid[*] free_tag*}]
 set_input_delay {*}$main -max 250 $front_inputs
 set_input_delay {*}$main -min 0 $front_inputs
+# The allocation inputs are not registered here, since each feeds the link, tail and record
+# writes in the cycle it arrives. At 1 GHz the top must launch them from registers beside the
+# partition's edge, within the 170 ps of the derivation and 30 ps of room.
+set allocation_inputs [get_ports {alloc0_* alloc1_*}]
+set_input_delay {*}$main -max 200 $allocation_inputs
+set_input_delay {*}$main -min 0 $allocation_inputs
 set_output_delay {*}$main -max 250 $front_outputs
 set_output_delay {*}$main -min 0 $front_outputs
 

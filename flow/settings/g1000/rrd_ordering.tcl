@@ -46,7 +46,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set port_buffer_cell BUFx2_ASAP7_75t_R
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFHQNx*_ASAP7_75t_L DFFHQNx*_ASAP7_75t_SL SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFHQNx*_ASAP7_75t_L DFFHQNx*_ASAP7_75t_SL}  ;# scan flops of every threshold
 
 # CLOCK TREE
 set clock_wire_layer M5               ;# clock wires are estimated on M5, not at the platform's 51 ohm/um
@@ -65,6 +65,7 @@ set sram_clock_buffer_cell BUFx8_ASAP7_75t_L  ;# a leaf of its own for each SRAM
 # The top's flat timing reads hold inside a partition a few ps worse than the partition alone.
 set optimization_effort high         ;# repair may trade more area for period
 set late_vt_cells {*_ASAP7_75t_SL}    ;# taken only by paths that still fail after a first repair
+set vt_share {SL L 0.24 15}           ;# SLVT with 15 ps or more to LVT until SLVT is under 24%
 set setup_margin 10
 set hold_margin 10
 
