@@ -11,6 +11,9 @@ CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
 SETTINGS := flow/settings$(if $(GRADE),/$(GRADE))
 RUN_SUFFIX := $(if $(GRADE),_$(GRADE))
 LAYOUT_DIR := $(BUILD)
+# Stamps follow only a source's content, so every grade shares them, and a grade's make does
+# not redo the patched copy that the released levels read.
+STAMP_DIR := build/stamps
 IMAGE_DIR := doc/images$(if $(GRADE),/$(GRADE))
 
 # A grade is a drop-in for the released tile: its floorplans take every pin from the released
@@ -507,10 +510,14 @@ picker-bad: picker
 netlist-checks-bad: $(BUILD)/scan/rrd_redirector.placed.v
 	$(MAKE) scan-flush-bad xstate-bad FINAL_NETLIST_rrd_redirector=$<
 
-ci: bench bench-eco redirector-starvation redirector-starvation-bad picker picker-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+# The grade's synthesis, cell counts and early sign-off at each grade level
+ci-grades: eco-source
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade synth cells early || exit 1; done
+
+ci: ci-grades bench bench-eco redirector-starvation redirector-starvation-bad picker picker-bad path-classes-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
   check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth
 
-.PHONY: handoff netlist-checks-bad signoff flat-timing synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: ci-grades handoff netlist-checks-bad signoff flat-timing synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))

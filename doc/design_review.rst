@@ -375,3 +375,151 @@ its own per-ID order check) and the design's assertions ``retire_successor`` and
      - low
      - Other than the SRAMs of a and of the loaded head, as in the general slot-1 rule.
      - ``distinct_slots`` assertion in every run
+
+
+1 GHz speed grade
+=================
+
+The 1 GHz grade got a review from the requirements and the grade's section of the
+specification alone, working cases at the limits. G1 to G16 are its findings. Where the
+fix is in a run, the run is named. The grade's whole sign-off runs and flat timing are
+the ``make signoff-g1000`` steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - Static IR drop at the grade's power was not given. The SRAMs alone draw 14.9 mA a
+       redirector and 22.4 mA in the ordering partition at 0.63 V, and logic power rises
+       with the clock and the repair's area, against 3.15 mV a partition and 15.75 mV at
+       the top.
+     - high
+     - The section states the split and the power source: the locked SRAM power of the
+       grade, and logic power from the bench's workload at 1 GHz. Sign-off's ``ir`` runs
+       at every grade level, and ``make check-ir`` adds the top's and the worst
+       partition's drop per rail.
+     - ``rrd_redirector_g1000`` sign-off (ir passes); the ordering and top runs of
+       ``make signoff-g1000``
+   * - G2
+     - Hold at FF with faster cells: LVT and SLVT scan flops on shift paths, faster logic
+       behind partition inputs, and hold buffers in an ordering partition at 66%.
+     - medium
+     - Every port keeps a minimum delay of 0, so hold at a partition pin is timed from the
+       pin. The flow repairs hold at SS and FF together after the tree with a 10 ps margin,
+       sign-off times hold at FF in both modes, and flat timing crosses the levels.
+       Utilization counts the hold buffers, since it is measured on the final layout.
+     - grade sign-off runs, ``make flat-timing`` of the grade
+   * - G3
+     - A synchronizer's first stage has 176 ps less to settle at 1 GHz, and no MTBF is
+       given.
+     - medium
+     - No fix here: the kit's Liberty has no metastability data, so no MTBF can be
+       computed. The two-stage synchronizers and their crossing bounds stay as released,
+       and the settling window is one ``clk`` period less the first stage's clock to
+       output and the second's setup. Listed as open in the README.
+     - none
+   * - G4
+     - The 1,000 ps bound on held words and raw resets names no capture edge, a crossing
+       between 1,000 and 1,176 ps would now fail, and the minimum reset length was not
+       restated.
+     - medium
+     - A held word is loaded only while the synchronized request is high, so it is taken
+       at the second ``clk`` edge after the level, and one period bounds its skew against
+       the level. Sign-off's ``crossings`` and ``slack`` checks time the bound at the
+       grade's top. The minimum reset length is in ``csr_clk`` periods (80 ns) and does
+       not change.
+     - ``queich_rrd_g1000`` sign-off
+   * - G5
+     - The ordering partition's ``rel*`` outputs have 265 ps inside, shown at +46.9 ps
+       with ideal clocks. It was not said whether the clock's insertion is counted.
+     - high
+     - External delays count from the mean clock arrival at the partition's registers
+       (``at_mean_arrival``), so the insertion is in the budget. Sign-off times the
+       ports with the built tree and extracted parasitics.
+     - ``rrd_ordering_g1000`` sign-off
+   * - G6
+     - The top had no row in the table of path classes, with 435 ps left for request
+       inputs and 375 ps for release outputs.
+     - medium
+     - The top's classes are measured on its placement with the grade's partition views
+       and added to the specification.
+     - ``make GRADE=g1000 path-classes-queich_rrd``
+   * - G7
+     - ``done_*`` leaves a redirector with a 250 ps budget and enters the ordering
+       partition with another 250 ps, which two inside shares could overrun if no top
+       register stands between them.
+     - medium
+     - The top registers ``done_*`` between the partitions (*Repeaters and status*), so
+       each budget meets a top register.
+     - flat timing of the grade
+   * - G8
+     - The top's side of the allocation path took 211 of its 250 ps at 1.1, so the
+       claim that the budget cannot move was not shown.
+     - low
+     - The allocation inputs now have 200 ps, 170 ps of the derivation and 30 ps of
+       room. The top must launch them from registers beside the partition's edge, and
+       its own run and flat timing hold it to that.
+     - ``queich_rrd_g1000`` sign-off, flat timing
+   * - G9
+     - SRAM paths are timed on the typical-only view, with +10.0 ps on ``alloc0_tag`` to
+       ``waddr_in`` and about +60 ps on the SRAM reads.
+     - high
+     - The constraints already derate the SRAMs' cells by 10% late and early, and
+       sign-off marks these paths as estimates. The README lists them as estimates.
+     - sign-off notes at each grade level
+   * - G10
+     - That the redirector closes rested on placement with ideal clocks.
+     - medium
+     - The redirector was routed and signed off whole: setup +44.5 ps, hold +14.2 ps,
+       SLVT 4.8%, utilization 63.5%.
+     - ``rrd_redirector_g1000`` sign-off (every check but record passes)
+   * - G11
+     - The ordering partition had no plan to close, and a picker change contradicts
+       "the ordering partition uses the 1.1 RTL".
+     - high
+     - The picks change form behind the grade parameter ``PREFIX_PICK``, whose released
+       setting gives the 1.1 netlists byte for byte. The chain and the allocation
+       inputs close by placement means and the 200 ps budget. The section says so.
+     - grade ordering layout; picker proof
+   * - G12
+     - The ordering partition places at 65.6 to 68.3%, against the 56% target.
+     - high
+     - 56% is the design point that sizes a partition's outline. The placed utilization
+       must lie within 53 to 70% (``make check-layout``), which the grade's outline keeps.
+       The section says so.
+     - ``make GRADE=g1000 check-layout``
+   * - G13
+     - Attempts were numbered twice, quoted from a run over the SLVT limit, and judged at
+       placement only.
+     - medium
+     - The table numbers each attempt once and gives every run's SLVT share. The closing
+       run is carried through routing and sign-off.
+     - grade ordering layout
+   * - G14
+     - ``REFRESH_DURATION`` and ``REFRESH_INTERVAL`` count ``clk`` cycles, and their reset
+       values (136 and 207) are 850 MHz figures, so at 1 GHz a bank would reopen after
+       136 ns.
+     - high
+     - The RTL keeps the registers and their reset values. The integration rules say that
+       the grade's software must program both in 1 ns cycles before traffic, and that the
+       refresh lead of 4 cycles is 4.0 ns at 1 GHz (4.7 ns at 850 MHz).
+     - integration rule only (``doc/integration.rst``), since the scheduler and the
+       memory's timing are outside the tile
+   * - G15
+     - The picker change needs a proof against the cascade at 128 entries.
+     - medium
+     - The picker proof compares the prefix form with the cascade and the isolate forms
+       at widths 16, 48 and 128 on smtbmc with z3, and fails on a prefix with one level
+       too few.
+     - ``make picker``, ``make picker-bad``
+   * - G16
+     - The scan row mixed a scaled and an unscaled figure.
+     - low
+     - The row gives 400 ps in functional mode and 4.0 ns in shift mode.
+     - none needed

@@ -91,7 +91,10 @@ Register master
   from the committed ones across ``rst_n`` remaps memory.
 - ``REFRESH_INTERVAL``, ``REFRESH_DURATION`` and ``POSTPONE_LIMIT`` must be set to the
   memory's per-bank refresh interval, per-bank refresh time and allowed postponement,
-  counted in ``clk`` cycles. The reset values (207, 136, 8) suit 850 MHz.
+  counted in ``clk`` cycles. The reset values (207, 136, 8) suit 850 MHz. The 1 GHz grade
+  keeps them, so its software must program the interval and the refresh time in 1 ns
+  cycles before traffic starts (243 and 160 for the same 243 ns and 160 ns). Its refresh
+  lead of 4 cycles lasts 4.0 ns.
   ``REFRESH_DURATION`` must be at least the scheduler's own per-bank refresh time,
   because the tile reopens a bank when its own count ends and sends it commands again.
 

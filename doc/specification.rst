@@ -1753,3 +1753,280 @@ accepted at the port in c-4 or earlier).
      - granted, on ``cmd_*`` in k'+3 = r-6. REFpb of b in k'+9. A lead counter that
        counts down during the wait grants the REFpb in k'+2 and puts it on ``cmd_*`` in
        k'+4, one cycle after the command.
+
+
+1 GHz speed grade
+=================
+
+The grade is the same tile closed with the main clock at 1.000 ns at SS, 0.63 V, 100 C,
+for stacks run at 8 Gbps. It keeps release 1.1's function, outlines and pins at every level,
+so that it replaces 1.1 in the chip floorplan. The redirector is built from the ECO's patched
+sources, so the refresh lead is in its RTL and the grade has no ECO stage. The ordering
+partition and the top use the 1.1 RTL with one grade parameter set (*Grade parameter*).
+
+Every other target holds as written: hold at FF, uncertainty of 35 ps (setup) and 10 ps
+(hold), the constraints' derates, the tile's port delays in picoseconds as at 850 MHz, the
+register port at 40% of 10 ns, scan shift at 100 MHz, full scan and clock gating, SLVT at
+most 25% of cells at every level, the layers and channels, a latency of at most 7 cycles,
+two requests and two releases a cycle, back-to-back drain, flat timing across both levels,
+and static IR drop of at most 3% per rail, shared as 2.5% for the top and 0.5% for each
+partition. The SRAMs' assumed power scales with the clock, to 2.353 mW per
+``fakeregfile_64x64`` and 3.529 mW per ``fakeregfile_128x64``. Logic power comes from the
+bench's workload run at 1 GHz. A partition's placed utilization must lie within 53 to 70%
+(``make check-layout``). The 56% of *Sizing method* is the design point that sized the
+outlines, which the grade keeps.
+
+``REFRESH_DURATION`` and ``REFRESH_INTERVAL`` count ``clk`` cycles, so their reset values
+(136 and 207) are 850 MHz figures. The grade's software programs both in 1 ns cycles before
+traffic (*Integration rules*). The refresh lead of ``REFRESH_LEAD`` = 4 cycles lasts 4.0 ns
+(4.7 ns at 850 MHz).
+
+Levels and build
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Design file
+     - Outline (um)
+     - Drop-in for
+   * - ``rrd_redirector_g1000``
+     - ``designs/rrd_redirector_g1000.json`` (patched sources)
+     - 108.864 x 54.000
+     - the ECO'd redirector of release 1.1
+   * - ``rrd_ordering_g1000``
+     - ``designs/rrd_ordering_g1000.json``
+     - 171.936 x 88.560
+     - the ordering partition of release 1.1
+   * - ``queich_rrd_g1000``
+     - ``designs/queich_rrd_g1000.json`` (patched redirector)
+     - 467.856 x 168.480
+     - the tile of release 1.1
+
+``make GRADE=g1000`` builds the grade under ``build/g1000`` from ``constraints/g1000``,
+``flow/settings/g1000`` and the grade's design files, which ``scripts/grade_design.py``
+writes from the released ones with the main clock, the constraints and the grade package
+changed. The partitions' floorplans take the released outline from their settings, and
+every level places each signal pin with the layer and shape that it has in the released
+layout's DEF, so the drop-in does not depend on the placer. Sign-off's ``[frozen]`` check
+holds pins, pin order and outline against the released final layouts.
+
+Grade parameter
+---------------
+
+``rrd_grade_pkg::PREFIX_PICK`` selects the form of the ordering partition's 128-entry
+lowest-set-bit picks (the head pickers and the free supply). At its released setting (0,
+``rtl/rrd_grade_pkg.sv``) they keep the cascade form, and the released netlists synthesize
+byte for byte as at 1.1. The grade's design files take ``rtl/g1000/rrd_grade_pkg.sv`` (1),
+which selects ``rrd_lsb_pick_prefix``: a log-depth prefix OR, seven levels of OR2 for 128
+entries. Both forms give the same grant for every request, which ``make picker`` proves
+at widths 16, 48 and 128. The change moves no register and no cycle, so the pipeline
+models, the bench's figures and the latency are those of 1.1.
+
+Budgets at 1 GHz
+----------------
+
+The top's side of a partition port is the same in picoseconds as at 850 MHz, since the top
+registers, repeaters and wires beside the partitions do not change, and the tile's port
+delays are not scaled. The period that is lost comes out of each partition's own share.
+External delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival``), so the partition's own insertion is inside the budget.
+
+The allocation inputs are the one class of partition ports that is not registered on its
+own side (*Partition budgets*). In release 1.1 the top's side of that path
+(``u_front_end.alloc0_id`` to ``u_ordering/alloc0_id``) took 211 ps after its register's
+clock (clock to output 94 ps, three repeaters 117 ps), with room to spare. For the grade the
+allocation inputs get 200 ps: the top's 170 ps of the derivation and 30 ps of room. The top
+must launch them from registers beside the partition's edge.
+
+.. list-table:: Partition port budgets of the grade
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - External delay
+     - Left inside at 1.000 ns
+   * - Redirector
+     - ``req_*``, ``refresh_due``, ``cfg_*``, ``rst_n`` in, ``req_credit``, ``done_*``,
+       ``unknown_tag`` out
+     - 250 ps
+     - 715 ps (891 ps at 850 MHz)
+   * - Redirector
+     - ``cmd_*`` out, ``cpl_*`` in
+     - 580 ps
+     - 385 ps (561 ps)
+   * - Ordering
+     - ``alloc*`` in
+     - 200 ps
+     - 765 ps (891 ps at 250 ps)
+   * - Ordering
+     - ``done_*``, ``rst_n`` in, ``free_*`` out
+     - 250 ps
+     - 715 ps (891 ps)
+   * - Ordering
+     - ``rel*`` out
+     - 700 ps
+     - 265 ps (441 ps)
+   * - Both
+     - ``scan_in``, ``scan_out``
+     - 400 ps in functional mode, 4.0 ns in shift mode
+     - 565 ps in functional mode
+
+The raw resets and the crossings between ``clk`` and ``csr_clk`` are bounded to one main
+period, 1,000 ps. A held word is loaded only while the synchronized request is high, which is
+the second ``clk`` edge after the level, so one period bounds its skew against the level.
+The minimum reset length is given in ``csr_clk`` periods and does not change.
+
+Worst paths by class
+--------------------
+
+Each level was first synthesized at 1.000 ns with the product's recipe, only the clock
+changed, and placed on the 1.1 floorplan (placement, estimated wires, ideal clocks). The
+classes are those of ``scripts/path_classes.json``, and ``make path-classes-LEVEL`` prints
+them.
+
+.. list-table:: Worst setup slack by class at placement, product recipe (ps; failing ends)
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Worst slack
+     - Worst path
+   * - Redirector
+     - SRAM read to window compare
+     - +62.0 (0)
+     - ``rdata_out`` to ``u_window.blocking``
+   * - Redirector
+     - window compare
+     - +46.6 (0)
+     - ``entry_bank`` to ``u_queue.count``
+   * - Redirector
+     - drain pick and pointer loop
+     - +46.4 (0)
+     - ``u_refresh.duration`` to ``u_queue.drain_above_q``
+   * - Redirector
+     - dispatch
+     - +59.9 (0)
+     - ``issue`` to ``u_queue.count``
+   * - Redirector
+     - SRAM address and data
+     - +67.0 (0)
+     - ``buffer`` to ``waddr_in``
+   * - Redirector
+     - partition ports
+     - over +100 (0)
+     - none within 100 ps
+   * - Ordering
+     - free supply pick
+     - -164.1 (10)
+     - ``in_use`` to ``u_offer.offer_index``
+   * - Ordering
+     - head pickers
+     - -152.0 (64)
+     - ``blocked`` to ``u_head.head_link``
+   * - Ordering
+     - ordering chain
+     - -133.0 (46)
+     - ``chain_b_decoded`` to ``chain_b_decoded``
+   * - Ordering
+     - allocation inputs (link, tail and record writes)
+     - -85.8 (3,492)
+     - ``alloc0_id`` to ``blocked``
+   * - Ordering
+     - SRAM address and data
+     - +10.0 (0)
+     - ``alloc0_tag`` to ``waddr_in``
+   * - Ordering
+     - release outputs
+     - +46.9 (0)
+     - ``rel0_tag`` register to its port
+
+The free supply pick and the head pickers are 128-entry lowest-set-bit picks and their
+encoders. Synthesis maps the cascade form (``rrd_lsb_pick_cascade``) to chains of up to 16
+wide AND gates, which take about 0.9 ns alone. The chain is a one-hot read of b's link
+among 512 tags, then a read of the link behind that, about 27 gates in one cycle. The
+allocation inputs feed the 512-entry decode of the link, tail and ``blocked`` writes in
+the cycle they arrive.
+
+Closing the ordering partition
+------------------------------
+
+The redirector closes at 1 GHz with the product's flow and settings, on the released outline
+and pins. The ordering partition did not close by physical means on the 1.1 RTL. Each attempt
+below was judged at placement, and every row gives its SLVT share, because the 25% limit is
+not traded for frequency.
+
+.. list-table:: Ordering partition at placement, 1.000 ns
+   :header-rows: 1
+
+   * - Run
+     - Worst slack
+     - SLVT
+     - Utilization
+   * - product recipe, clock only
+     - -164.1 ps
+     - 16.9%
+     - 66.3%
+   * - 1: repair at high effort, up to 20% of area for 1% of period
+     - -56.6 ps
+     - 30.6%
+     - 66.6%
+   * - 1 with synthesis at effort 3
+     - -56.1 ps
+     - 22.4%
+     - 65.6%
+   * - 1 with synthesis for speed
+     - -71.0 ps
+     - 29.7%
+     - 66.9%
+   * - 2: as 1, LVT and SLVT scan flops
+     - -69.8 ps
+     - 26.2%
+     - 66.5%
+   * - 2 without SLVT cells in the layout
+     - -120.3 ps
+     - 1.5%
+     - 68.3%
+   * - 3: as 1, SLVT only in a second repair of the paths that still fail
+     - -53.9 ps
+     - 28.3%
+     - 66.8%
+   * - 3 with SLVT barred in synthesis too
+     - -52.3 ps
+     - 15.4%
+     - 66.9%
+
+After run 3 the classes stood at -53.9 ps (head pickers), -51.8 ps (chain), -46.6 ps (free
+supply pick) and -34.3 ps (allocation inputs, 2,821 failing ends). No physical means closed
+the pickers, so the grade takes the prefix form (*Grade parameter*). With it, the chain and
+the allocation inputs were the classes left:
+
+.. list-table:: Ordering partition at placement with the prefix form, 1.000 ns
+   :header-rows: 1
+
+   * - Run
+     - Worst slack
+     - SLVT
+     - Utilization
+   * - as 3, prefix form
+     - -53.5 ps (chain -51.8, allocation inputs -53.5, head pickers -21.4, free supply +38.1)
+     - 14.6%
+     - 67.5%
+   * - as above, allocation inputs at 200 ps
+     - -81.5 ps (chain)
+     - not measured
+     - not measured
+   * - as above, scan flops of every threshold
+     - +6.9 ps (every class met)
+     - 26.4%
+     - 67.5%
+   * - as above, SLVT cells with 15 ps or more taken back to LVT to a 24% share
+     - +6.5 ps
+     - 23.9%
+     - 67.5%
+
+The chain's worst path starts and ends at ``chain_b_decoded`` flops, so a faster flop at both
+ends is worth twice its gain, and the last row keeps the SLVT limit with every class met at
+placement. The flow (``flow/vt_share.tcl``) takes the share back after the repairs at
+placement, after the clock tree and at global routing.
