@@ -25,7 +25,7 @@ STAMP_DIR ?= $(LAYOUT_DIR)/stamps
 stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+	@sha256sum $< > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 FORCE:
 .PHONY: FORCE
 

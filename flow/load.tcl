@@ -112,7 +112,7 @@ if {[info exists optimization_effort]} {
     error "$level asks for optimization effort $optimization_effort, and the layout tool has no optimization hook"
   }
   source $::env(FLOW_HOOKS)/optimization.tcl
-  optimization_effort $optimization_effort
+  optimization_effort {*}$optimization_effort
 }
 
 proc blocks_of_master {pattern} {
