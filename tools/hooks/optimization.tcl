@@ -1,9 +1,13 @@
-# The layout tool's own settings for a level that asks for more optimization effort. At high
-# effort repair runs more rounds and may give up to 20% of area for 1% of the period, where the
-# default stops at about 1.2%.
-proc optimization_effort {effort} {
-  switch -- $effort {
-    high { set_opt_config -effort high -area_per_period 20 }
-    default { error "unknown optimization effort '$effort'" }
+# The layout tool's own settings for a level that asks for more optimization effort: the effort
+# and the percent of area that repair may give for 1% of the period (the tool's default is
+# about 1.2).
+proc optimization_effort {effort {area_per_period ""}} {
+  if {$effort ni {normal high}} {
+    error "unknown optimization effort '$effort'"
   }
+  set options [list -effort $effort]
+  if {$area_per_period ne ""} {
+    lappend options -area_per_period $area_per_period
+  }
+  set_opt_config {*}$options
 }
