@@ -5,7 +5,8 @@ proc optimization_effort {effort {area_per_period ""}} {
   if {$effort ni {normal high}} {
     error "unknown optimization effort '$effort'"
   }
-  set options [list -effort $effort]
+  # Rebuilt logic may otherwise take in a port's own buffer, which sign-off wants kept.
+  set options [list -effort $effort -keep_port_buffers 1]
   if {$area_per_period ne ""} {
     lappend options -area_per_period $area_per_period
   }
