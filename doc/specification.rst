@@ -1819,8 +1819,10 @@ Grade parameter
 lowest-set-bit picks (the head pickers and the free supply). At its released setting (0,
 ``rtl/rrd_grade_pkg.sv``) they keep the cascade form, and the released netlists synthesize
 byte for byte as at 1.1. The grade's design files take ``rtl/g1000/rrd_grade_pkg.sv`` (1),
-which selects ``rrd_lsb_pick_prefix``: a log-depth prefix OR, seven levels of OR2 for 128
-entries. Both forms give the same grant for every request, which ``make picker`` proves
+which selects ``rrd_lsb_pick_prefix``: a Sklansky prefix OR, seven levels of 64 OR2 gates
+for 128 entries. A Kogge-Stone form of the same depth took twice the gates and 2,429 more
+cells in the partition (51,299 against 48,870 synthesized), which the fixed outline could
+not spare. Both forms give the same grant for every request, which ``make picker`` proves
 at widths 16, 48 and 128. The change moves no register and no cycle, so the pipeline
 models, the bench's figures and the latency are those of 1.1.
 

@@ -43,7 +43,7 @@ GDS_MERGE ?= $(PYTHON_EXE) scripts/def_to_gds.py
 
 define flow_level
 $(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call stamp,$(call flow_floorplan_scripts,$(1)) flow/load.tcl $(SETTINGS)/$(1).tcl $(call flow_netlist,$(1)) $(call flow_sdc,$(1))) $(call flow_abstracts,$(1)) \
-  $(if $(PIN_DEF_$(1)),$(call stamp,$(PIN_DEF_$(1))))
+  $(if $(PIN_DEF_$(1)),$(call stamp,$(PIN_DEF_$(1)))) $(call stamp,$(patsubst $(CURDIR)/%,%,$(wildcard $(LAYOUT_HOOKS)/optimization.tcl)))
 	mkdir -p $$(@D)/logs
 	$(call flow_env,$(1)) FLOW_INPUT=netlist $(if $(PIN_DEF_$(1)),FLOW_PIN_DEF=$(abspath $(PIN_DEF_$(1)))); \
 	  $$(call LAYOUT_TOOL_RUN,$(abspath flow/floorplan.tcl),$$(@D)/logs/1_floorplan.log)

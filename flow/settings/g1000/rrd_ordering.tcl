@@ -63,7 +63,7 @@ set sram_clock_buffer_cell BUFx8_ASAP7_75t_L  ;# a leaf of its own for each SRAM
 
 # REPAIR
 # The top's flat timing reads hold inside a partition a few ps worse than the partition alone.
-set optimization_effort high         ;# repair may trade more area for period
+set optimization_effort high         ;# more rounds of repair
 set late_vt_cells {*_ASAP7_75t_SL}    ;# taken only by paths that still fail after a first repair
 set vt_share {SL L 0.24 15}           ;# SLVT with 15 ps or more to LVT until SLVT is under 24%
 set setup_margin 10
