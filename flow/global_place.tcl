@@ -17,6 +17,75 @@ if {[info exists pins_follow_cells] && $pins_follow_cells} {
 }
 global_placement -timing_driven -routability_driven -density $place_density
 
+# PARTITION INPUT REGISTERS
+# A partition input that the partition does not register gets its whole cycle from the top's
+# register, so where the settings name such pins, the register that drives one alone (through
+# buffers and inverters) moves beside it, and the long wire falls before the register.
+proc sole_register_behind {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      return {}
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    set master [$driver getMaster]
+    if {[$master isSequential]} {
+      return [list $driver {*}$chain]
+    }
+    if {![regexp {^(BUF|INV)} [$master getName]]} { return {} }
+    lappend chain $driver
+    set iterm ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} { set iterm $input }
+    }
+  }
+}
+
+if {[info exists partition_input_registers]} {
+  set moved 0
+  set kept 0
+  foreach {partition pattern} $partition_input_registers {
+    set target [$block findInst $partition]
+    if {$target eq "NULL"} { error "no partition $partition in $level" }
+    set box [$target getBBox]
+    foreach iterm [$target getITerms] {
+      if {![$iterm isInputSignal] || ![string match $pattern [[$iterm getMTerm] getName]]} continue
+      set cells [sole_register_behind $iterm]
+      if {[llength $cells] == 0} {
+        incr kept
+        continue
+      }
+      # Just outside the partition's edge nearest to the pin
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set gap [expr {round(2.0 * $dbu)}]
+      set edges [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
+        [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
+      set edge [lindex [lsort -real -index 0 -stride 2 $edges] 1]
+      switch $edge {
+        bottom { set y [expr {[$box yMin] - $gap}] }
+        top { set y [expr {[$box yMax] + $gap}] }
+        left { set x [expr {[$box xMin] - $gap}] }
+        right { set x [expr {[$box xMax] + $gap}] }
+      }
+      foreach cell $cells {
+        $cell setLocation $x $y
+      }
+      incr moved
+    }
+  }
+  puts "Partition input registers of $level: $moved moved beside their pins, $kept pins driven otherwise"
+  if {$moved == 0} {
+    error "no partition input matches $partition_input_registers"
+  }
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
