@@ -447,9 +447,9 @@ the ``make signoff-g1000`` steps.
      - The top had no row in the table of path classes, with 435 ps left for request
        inputs and 375 ps for release outputs.
      - medium
-     - The top's classes are measured on its placement with the grade's partition views
-       and added to the specification.
-     - ``make GRADE=g1000 path-classes-queich_rrd``
+     - The top's classes were measured on its placement with the grade's partition views
+       and are in the specification, with the tile's runs after the tree.
+     - ``make GRADE=g1000 path-classes-queich_rrd``; ``runs/2026-12-26_grade_1ghz.rst``
    * - G7
      - ``done_*`` leaves a redirector with a 250 ps budget and enters the ordering
        partition with another 250 ps, which two inside shares could overrun if no top
@@ -463,8 +463,8 @@ the ``make signoff-g1000`` steps.
        claim that the budget cannot move was not shown.
      - low
      - The allocation inputs now have 200 ps, 170 ps of the derivation and 30 ps of
-       room. The top must launch them from registers beside the partition's edge, and
-       its own run and flat timing hold it to that.
+       room. The top's placement moves the register that alone drives each of them beside
+       its pin (54 of 56), and its own run and flat timing hold it to that.
      - ``queich_rrd_g1000`` sign-off, flat timing
    * - G9
      - SRAM paths are timed on the typical-only view, with +10.0 ps on ``alloc0_tag`` to
@@ -476,23 +476,26 @@ the ``make signoff-g1000`` steps.
    * - G10
      - That the redirector closes rested on placement with ideal clocks.
      - medium
-     - The redirector was routed and signed off whole: setup +44.5 ps, hold +14.2 ps,
-       SLVT 4.8%, utilization 63.5%.
-     - ``rrd_redirector_g1000`` sign-off (every check but record passes)
+     - The redirector was routed and signed off whole in the work tree: setup +44.5 ps,
+       hold +14.2 ps, SLVT 4.8%, utilization 63.5%.
+     - ``rrd_redirector_g1000`` sign-off (every check but ``record``, which needs a
+       ``--record`` run, passed)
    * - G11
      - The ordering partition had no plan to close, and a picker change contradicts
        "the ordering partition uses the 1.1 RTL".
      - high
      - The picks change form behind the grade parameter ``PREFIX_PICK``, whose released
-       setting gives the 1.1 netlists byte for byte. The chain and the allocation
-       inputs close by placement means and the 200 ps budget. The section says so.
-     - grade ordering layout; picker proof
+       setting gives the 1.1 netlists byte for byte. The chain closes with faster scan
+       flops at its ends and the SLVT share held to 24%, the allocation inputs with the
+       200 ps budget and the registers beside the pins. The section says so.
+     - grade ordering layout (+14.3 ps, flow); picker proof
    * - G12
      - The ordering partition places at 65.6 to 68.3%, against the 56% target.
      - high
-     - 56% is the design point that sizes a partition's outline. The placed utilization
-       must lie within 53 to 70% (``make check-layout``), which the grade's outline keeps.
-       The section says so.
+     - 56% is the design point that sizes a partition's outline. The routed utilization
+       must lie within 53 to 70% (``make check-layout``). The first closing runs routed
+       the ordering partition at 72.2%, and the Sklansky form of the picks brought it to
+       67.6%. The section says so.
      - ``make GRADE=g1000 check-layout``
    * - G13
      - Attempts were numbered twice, quoted from a run over the SLVT limit, and judged at

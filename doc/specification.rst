@@ -2032,3 +2032,85 @@ The chain's worst path starts and ends at ``chain_b_decoded`` flops, so a faster
 ends is worth twice its gain, and the last row keeps the SLVT limit with every class met at
 placement. The flow (``flow/vt_share.tcl``) takes the share back after the repairs at
 placement, after the clock tree and at global routing.
+
+The runs above used repair at high effort with 20% of area for 1% of period. The closing
+recipe keeps high effort at the tool's default price, which gave the same placed slack,
+keeps every port's own buffer (sign-off's ``port_buffers`` found one taken into rebuilt
+logic), and takes the Sklansky form:
+
+.. list-table:: Closing recipe of the grade's ordering partition, routed (flow figures)
+   :header-rows: 1
+
+   * - Figure
+     - 1 GHz grade
+     - Release 1.1 at 850 MHz
+   * - Synthesized cells
+     - 48,870
+     - 47,972
+   * - Standard cells after routing
+     - 56,870
+     - 53,474
+   * - Setup at SS, hold at FF
+     - +14.3 ps, +13.9 ps
+     - +58.0 ps, +11.1 ps (sign-off)
+   * - SLVT, LVT
+     - 23.6%, 27.5%
+     - 8.7%, not listed
+   * - Utilization
+     - 67.6%
+     - 65.2%
+   * - Detailed-route violations
+     - 0
+     - 0
+
+Closing the tile
+----------------
+
+At placement with ideal clocks, every class of the grade's tile met its clock:
+
+.. list-table:: Worst setup slack by class at the tile's placement, ideal clocks (ps; failing ends)
+   :header-rows: 1
+
+   * - Class
+     - Worst slack
+     - Worst path
+   * - into the partitions
+     - +67.2 (0)
+     - ``u_front_end.alloc1_id`` to ``u_ordering/alloc1_id``
+   * - out of the partitions
+     - +162.2 (0)
+     - ``u_ordering/rel0_valid`` to ``rel0_valid``
+   * - tile inputs
+     - +170.1 (0)
+     - ``req0_data`` to ``u_front_end.u_queue.port_word``
+   * - tile outputs
+     - +94.8 (0)
+     - ``ready_register`` to ``req1_ready``
+   * - front end dispatch
+     - +78.3 (0)
+     - ``head_key`` to ``u_lane.tail``
+   * - crossings
+     - over +200 (0)
+     - none within 200 ps
+
+With the tree built, the tile missed by 54 ps at global routing on the allocation class.
+The tree balances the top's registers to the partitions' latest clock sinks, which the
+partition views give as the clock's latest path (the ordering partition's SRAM clock pins,
+about 60 ps after its registers' mean), so the front end's allocation registers are clocked
+later than the mean arrival from which the budget counts. Their path also took 209 ps of
+clock to output and repeaters to reach the ordering partition. After routing, hold buffers
+at FF on the release outputs took 35 ps of their setup as well.
+
+Three runs were made at the tile:
+
+- high repair effort at the tile: timing met at global routing, but its placement left
+  526 congested routing edges in the channel under the ordering partition, and detailed
+  routing stopped (GRT-0116),
+- no hold margin: the release outputs still missed by 35.5 ps after the routed repair,
+- the register that alone drives each of the ordering partition's unregistered inputs
+  moved beside its pin after global placement (``partition_input_registers``): 54 of the
+  56 allocation inputs are driven so, and the long wire falls before the register, in the
+  front end's own cycle. The tile met setup after the tree (+16.4 ps). After detailed
+  routing the release outputs missed by up to 136.7 ps behind the hold buffers of global
+  routing, and the routed repair closed the tile at +12.3 ps setup and +9.8 ps hold (flow
+  figures).
