@@ -57,3 +57,11 @@
 | 2026-12-26 | ordering_mutant_survivors | rrd_ordering | lockstep bench with the pairs phase, survivors as drawn (seeds 1 to 10): 19, 93, 94 and top 3 caught at 10 of 10, top 29 at 7 of 10; seeds 1 to 40 without a mutant identical to release 1.0 | | | | | | | |
 | 2026-12-26 | release_1_1 | all levels | make signoff with --release, clean checkout of 4410534: SIGNOFF PASS at rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco and queich_rrd_eco, record check passes at all five, every figure equal to the record run; own checks, eco-share and flat timing pass; 156 min; hand-off gathered from its build | +58.5 / +58.0 / +69.1 | 0 | +10.7 / +11.1 / +10.9 | 0 | 0 | 18,060 / 53,474 / 15,673 placed | 2,517 / 8,446 / 2,076 cells |
 | 2026-12-26 | drain_starvation | rrd_redirector (ECO) | make redirector-starvation, seeds 1 to 3, directed bench on the patched redirector: worst clean waits 144n slots at n = 1 to 16, 159 cycles at n = 1 (bounds 144n and 160n); failing cases (no starvation rule, bounds cut to 143 slots and 158 cycles) fail | | | | | | | |
+| 2026-12-26 | grade_1ghz | rrd_redirector_g1000 | placement, product recipe at 1.000 ns | +46.4 | 0 | | | | | |
+| 2026-12-26 | grade_1ghz | rrd_ordering_g1000 | placement, product recipe at 1.000 ns: free supply pick, head pickers, chain and allocation inputs fail; 16.9% SLVT, 66.3% utilization | -164.1 | -75,747 | | | | | |
+| 2026-12-26 | grade_1ghz | rrd_ordering_g1000 | placement, repair at high effort (runs 1 to 3 of the specification): best -53.9 ps with 28.3% SLVT, over the limit | -53.9 | | | | | | |
+| 2026-12-26 | grade_1ghz | rrd_ordering_g1000 | placement, prefix picks (Sklansky), scan flops of every threshold, SLVT share held to 24% (23.9%), allocation inputs at 200 ps; 65.3% utilization | +6.5 | 0 | | | | 48,870 synthesized | |
+| 2026-12-26 | grade_1ghz | rrd_ordering_g1000 | routed (flow), port buffers kept; 23.6% SLVT, 67.6% utilization | +14.3 | 0 | +13.9 | | 0 | 56,870 routed | |
+| 2026-12-26 | grade_1ghz | rrd_redirector_g1000 | whole sign-off run, work tree (layout of 924a39d): every check but record passes | +44.5 | 0 | +14.2 | 0 | 0 | 18,928 placed | 2,578 um2 cells |
+| 2026-12-26 | grade_1ghz | queich_rrd_g1000 | routed (flow), product settings: allocation inputs -54.0 ps at global routing, release outputs after hold buffers | -34.8 | -2,276 | | | 0 | | |
+| 2026-12-26 | grade_1ghz | queich_rrd_g1000 | routed (flow), allocation registers beside the ordering partition's pins | +12.3 | 0 | +9.8 | | 0 | | |
