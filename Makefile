@@ -316,8 +316,11 @@ handoff-reports: $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.def
 	cp $(LAYOUT_DIR)/flat_eco/*_summary.txt $(LAYOUT_DIR)/flat_eco/*.rpt $(HANDOFF_DIR)/flat_timing/
 	for run in rrd_redirector_eco rrd_ordering queich_rrd_eco; do cp $(SIGNOFF_DIR)/$$run/report.json $(HANDOFF_DIR)/signoff/$$run.json; done
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-reports
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff || exit 1; done
+# Each target's hand-off can be gathered alone, in the checkout whose build ran it.
+handoff-product: $(foreach level,$(LEVELS),handoff-$(level)) handoff-reports
+$(foreach grade,$(GRADES),$(eval handoff-$(grade): ; $$(MAKE) GRADE=$(grade) handoff))
+handoff: handoff-product $(foreach grade,$(GRADES),handoff-$(grade))
+.PHONY: handoff-product $(foreach grade,$(GRADES),handoff-$(grade))
 endif
 .PHONY: handoff-reports
 
