@@ -98,6 +98,11 @@ taken in the buffer of ``alloc0_id[4]``. The hook now keeps every port's own buf
 effort, and the partition routed again at +14.3 ps setup and +13.9 ps hold (flow figures),
 0 violations, 67.6% utilization and 23.6% SLVT, with the buffer in place.
 
+Its whole sign-off run in the work tree (layout of 7fef181) passed every check but
+``record``: setup +21.6 ps, hold +13.8 ps, IR drop 0.375%, power 50.3 mW, ``frozen``
+passing, and the bench at 1 ns on the prefix picks at 1,957 requests and 1,915 releases
+per 1,000 cycles with a latency of 6 cycles. The ``exceptions`` check ended 68 minutes in.
+
 Redirector
 ----------
 
