@@ -1,5 +1,8 @@
 include = "signoff/rrd_ordering_g1000.limits.toml"
 design = "designs/rrd_ordering_g1000.json"
+# The exceptions audit of this partition takes about an hour at the slow corner, which a
+# loaded machine pushed past the time-out; the tools get twice the time.
+patience = 6
 
 [files]
 synth = "build/g1000/rrd_ordering/synth.v"
