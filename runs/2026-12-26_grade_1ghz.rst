@@ -145,6 +145,21 @@ at FF took 35 ps of their setup too.
      - +9.8 ps
      - 54 registers moved after global placement; closing recipe
 
+The released product
+--------------------
+
+A clean ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit b25a3f6 (the grade's design
+files and flow changes, the product's unchanged) rebuilt every released level and the ECO.
+Its synthesized netlists, final DEF, netlists, SPEF, GDS, LEF and Liberty views of
+``rrd_redirector``, ``rrd_ordering`` and ``queich_rrd``, and the ECO's netlist, database,
+SPEF, GDS, LEF, Liberty views and the tile's merged GDS, equal those of release 1.1's
+release build by SHA-256. ``rrd_redirector`` gave SIGNOFF PASS. The run does not count as a
+record run: four runs shared the machine, and the ordering partition's ``sdc``,
+``exceptions``, ``clocks`` and ``constrained`` checks failed when the audit had not finished
+after its 60-minute time-out, so the top's ``levels`` could not pass either. The run was
+stopped there. Both ordering partitions' configurations now give the tools twice the time
+(``patience = 6``), and the record run is to be made again on a machine of its own.
+
 What was not run
 ----------------
 
