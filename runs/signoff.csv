@@ -49,6 +49,22 @@ rrd_ordering,setup_slack_ns,0.057954
 rrd_ordering,synth_cells,47972
 rrd_ordering,timed_endpoints,40012
 rrd_ordering,wire_length_um,489949
+rrd_ordering_g1000,bench_cycles,11173
+rrd_ordering_g1000,bench_pass_latency_cycles,6
+rrd_ordering_g1000,bench_releases_per_kcycle,1915
+rrd_ordering_g1000,bench_requests_per_kcycle,1957
+rrd_ordering_g1000,cell_area_um2,8793.26
+rrd_ordering_g1000,core_area_um2,14668.6
+rrd_ordering_g1000,die_area_um2,15226.7
+rrd_ordering_g1000,excepted_endpoints,0
+rrd_ordering_g1000,exceptions,2
+rrd_ordering_g1000,hold_slack_ns,0.013763
+rrd_ordering_g1000,period_ns,1
+rrd_ordering_g1000,power_mw,50.3343
+rrd_ordering_g1000,setup_slack_ns,0.021638
+rrd_ordering_g1000,synth_cells,48866
+rrd_ordering_g1000,timed_endpoints,40012
+rrd_ordering_g1000,wire_length_um,520164
 rrd_redirector,bench_cycles,10987
 rrd_redirector,bench_pass_latency_cycles,6
 rrd_redirector,bench_releases_per_kcycle,1907
@@ -82,3 +98,19 @@ rrd_redirector_eco,setup_slack_ns,0.056576
 rrd_redirector_eco,synth_cells,15784
 rrd_redirector_eco,timed_endpoints,11098
 rrd_redirector_eco,wire_length_um,123306
+rrd_redirector_g1000,bench_cycles,11184
+rrd_redirector_g1000,bench_pass_latency_cycles,6
+rrd_redirector_g1000,bench_releases_per_kcycle,1908
+rrd_redirector_g1000,bench_requests_per_kcycle,1952
+rrd_redirector_g1000,cell_area_um2,2578.39
+rrd_redirector_g1000,core_area_um2,5531.54
+rrd_redirector_g1000,die_area_um2,5878.66
+rrd_redirector_g1000,excepted_endpoints,0
+rrd_redirector_g1000,exceptions,2
+rrd_redirector_g1000,hold_slack_ns,0.014219
+rrd_redirector_g1000,period_ns,1
+rrd_redirector_g1000,power_mw,34.967
+rrd_redirector_g1000,setup_slack_ns,0.044466
+rrd_redirector_g1000,synth_cells,16152
+rrd_redirector_g1000,timed_endpoints,11098
+rrd_redirector_g1000,wire_length_um,131093

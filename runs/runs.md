@@ -66,3 +66,4 @@
 | 2026-12-26 | grade_1ghz | queich_rrd_g1000 | routed (flow), product settings: allocation inputs -54.0 ps at global routing, release outputs after hold buffers | -34.8 | -2,276 | | | 0 | | |
 | 2026-12-26 | grade_1ghz | queich_rrd_g1000 | routed (flow), allocation registers beside the ordering partition's pins | +12.3 | 0 | +9.8 | | 0 | | |
 | 2026-12-26 | grade_1ghz | rrd_ordering_g1000 | whole sign-off run, work tree (layout of 7fef181): every check but record passes | +21.6 | 0 | +13.8 | 0 | 0 | 56,870 placed | 8,793 cells |
+| 2026-12-26 | grade_1ghz | rrd_redirector_g1000, rrd_ordering_g1000 | make signoff-g1000 with --record, clean checkout of 2b5715e: SIGNOFF PASS at both partitions (the tile was still running) | +44.5 / +21.6 | 0 | +14.2 / +13.8 | 0 | 0 | 18,928 / 56,870 placed | 2,578 / 8,793 cells |
