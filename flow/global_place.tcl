@@ -47,6 +47,7 @@ proc sole_register_behind {iterm} {
 }
 
 if {[info exists partition_input_registers]} {
+  set dbu [$block getDbUnitsPerMicron]
   set moved 0
   set kept 0
   foreach {partition pattern} $partition_input_registers {

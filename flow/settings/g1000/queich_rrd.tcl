@@ -30,7 +30,7 @@ set pins_north_east {req1_*}
 set north_west_span 0.3               ;# share of the north edge from its west end, up to the ordering partition
 set north_east_span 0.3               ;# the same from the east end
 set lane_pins {cmd@_* cpl@_*}         ;# @ is the lane, placed under u_redirector_@
-set pins_follow_cells 1
+set pins_follow_cells 0                ;# the pins are the released ones
 
 # POWER
 set power_script power_top.tcl
