@@ -2114,3 +2114,13 @@ Three runs were made at the tile:
   routing the release outputs missed by up to 136.7 ps behind the hold buffers of global
   routing, and the routed repair closed the tile at +12.3 ps setup and +9.8 ps hold (flow
   figures).
+
+That last run kept the product's step that places the tile's pins again beside the cells
+of a first placement (``pins_follow_cells``), which moved 104 of the released pins, so its
+sign-off run failed ``[frozen]`` on pins and pin order. With the released pins held
+through placement, the timing at placement was the same (+62.8 ps), but global routing
+left 1,289 overflowing tracks in the channel under the ordering partition, near
+(184.7, 62.7) um, and stopped (GRT-0116). The tile is therefore not closed as a drop-in:
+the front end's cells that the moved pins drew toward the channel's ends now crowd its
+middle. Spreading them (a soft blockage or a lower density over the channel) and placing
+the front end's port registers toward the released pins are the next steps.

@@ -143,7 +143,19 @@ at FF took 35 ps of their setup too.
    * - input registers beside the ordering partition's pins
      - +12.3 ps
      - +9.8 ps
-     - 54 registers moved after global placement; closing recipe
+     - 54 registers moved after global placement; the pins were placed again after a first
+       placement, as in the product, which moved 104 of the released pins
+   * - as above, the released pins held through placement
+     - +62.8 ps at placement
+     - met at the tree
+     - global routing stopped with 1,289 overflowing tracks under the ordering partition
+
+The record run's sign-off of the tile failed ``[frozen]``: 104 pins and 49 places in the
+pin order differ from release 1.1's, because the top's flow places its pins again beside
+the cells of a first placement (``pins_follow_cells``), which the grade's floorplan had
+copied from the released DEF. The grade's tile now holds the released pins through
+placement, and with them global routing congests in the channel under the ordering
+partition. The tile is open.
 
 The released product
 --------------------
@@ -180,7 +192,8 @@ better test was written for them.
 What was not run
 ----------------
 
-- The tile's whole sign-off run, flat timing of the grade and the project's own checks at
-  the tile were still running in the record run when this record was written.
+- The record run's sign-off of the tile failed ``[frozen]`` (above); its other checks, flat
+  timing of the grade and the project's own checks at the tile were still running when
+  this record was written, and are not reported here.
 - No ``--release`` run of either target was made, and the grade's hand-off was not
   gathered.
