@@ -192,8 +192,12 @@ better test was written for them.
 What was not run
 ----------------
 
-- The record run's sign-off of the tile failed ``[frozen]`` (above); its other checks, flat
-  timing of the grade and the project's own checks at the tile were still running when
-  this record was written, and are not reported here.
+- The record run's sign-off of the tile failed ``[frozen]`` (above) and ``mutants``: 25 of
+  30 caught, 83.3% against at least 85%. Survivors 9 and 31 hold span bits of the third
+  head picker's prefix form at 0, 15 a bit of a redirector's cascade pick, 22 a request
+  bit of the front end's tag pick, and 30 a constant bit of a head picker's window
+  compare. No better test was written. Its remaining checks, flat timing of the grade and
+  the project's own checks at the tile were still running when this record was written,
+  and are not reported here.
 - No ``--release`` run of either target was made, and the grade's hand-off was not
   gathered.
