@@ -15,7 +15,21 @@ if {[info exists pins_follow_cells] && $pins_follow_cells} {
   set pin_exclusions {}
   source $::env(FLOW_DIR)/pins.tcl
 }
+# DENSITY LIMITS
+# Rectangles {x0 y0 x1 y1 percent} in microns where the settings cap the cell density, such as a
+# channel whose wires need room beside the cells placed in it.
+if {[info exists density_limits]} {
+  foreach limit $density_limits {
+    lassign $limit x0 y0 x1 y1 percent
+    lappend density_blockages [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent]
+  }
+  puts "Density limits of $level: [llength $density_limits]"
+}
 global_placement -timing_driven -routability_driven -density $place_density
+# The limits steer global placement only: legalization keeps the taps under them.
+if {[info exists density_blockages]} {
+  foreach blockage $density_blockages { odb::dbBlockage_destroy $blockage }
+}
 
 # PARTITION INPUT REGISTERS
 # A partition input that the partition does not register gets its whole cycle from the top's

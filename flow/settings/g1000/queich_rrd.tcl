@@ -47,6 +47,9 @@ set async_inputs {rst_n csr_rst_n}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+# The channel under the ordering partition carries the front end's east-west wires to the
+# partitions' pins, so the cells placed in it are held to 40%.
+set density_limits {{112.8 58.32 355.1 66.96 40}}
 set partition_input_registers {u_ordering alloc*}  ;# registers beside the ordering partition's unregistered inputs
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFHQNx*_ASAP7_75t_L DFFHQNx*_ASAP7_75t_SL SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_SL}
