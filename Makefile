@@ -517,10 +517,15 @@ netlist-checks-bad: $(BUILD)/scan/rrd_redirector.placed.v
 ci-grades: eco-source
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade synth cells early || exit 1; done
 
-ci: ci-grades bench bench-eco redirector-starvation redirector-starvation-bad picker picker-bad path-classes-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+# The benches' mutant runs go last and one level at a time: a mutant's equivalence proof has
+# a CPU-time limit, and on a loaded machine proofs that finish alone are left undecided.
+ci: ci-checks
+	$(MAKE) -j1 bench bench-eco
+
+ci-checks: ci-grades redirector-starvation redirector-starvation-bad picker picker-bad path-classes-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
   check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth
 
-.PHONY: ci-grades handoff netlist-checks-bad signoff flat-timing synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: ci-grades ci-checks handoff netlist-checks-bad signoff flat-timing synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))
