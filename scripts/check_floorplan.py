@@ -58,7 +58,7 @@ def name_matches(name, patterns):
 # SETTINGS
 def read_settings(path):
     settings = {}
-    line_pattern = re.compile(r"^set\s+(\w+)\s+(\{[^{}]*\}|[^\s{};]+)\s*(;#.*)?$")
+    line_pattern = re.compile(r"^set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|[^\s{};]+)\s*(;#.*)?$")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
@@ -69,7 +69,8 @@ def read_settings(path):
                 raise CheckError(f"{path}:{number}: unparsed line: {text}")
             value = match.group(2)
             if value.startswith("{"):
-                settings[match.group(1)] = value[1:-1].split()
+                # A list of words or of braced lists, such as {{x0 y0 x1 y1 percent} ...}
+                settings[match.group(1)] = [inner or word for inner, word in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", value[1:-1])]
             else:
                 settings[match.group(1)] = value
     return settings
