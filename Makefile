@@ -33,6 +33,7 @@ $(foreach level,$(LEVELS),$(eval SDC_$(level) := $(CONSTRAINTS)/$(level).flow.sd
 -include flow/flow.mk
 -include eco/eco.mk
 include tb/starvation.mk
+include tb/directed.mk
 -include flow/eco.mk
 
 # DESIGN FILES
@@ -522,7 +523,7 @@ ci-grades: eco-source
 ci: ci-checks
 	$(MAKE) -j1 bench bench-eco
 
-ci-checks: ci-grades redirector-starvation redirector-starvation-bad picker picker-bad path-classes-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
+ci-checks: ci-grades redirector-starvation redirector-starvation-bad directed directed-bad picker picker-bad path-classes-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
   check-layout-bad netlist-checks-bad
 
 .DEFAULT_GOAL := synth

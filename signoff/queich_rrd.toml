@@ -118,3 +118,10 @@ reason = "unused register bits read 0, and no register is wider than 16 bits"
 module = "rrd_csr"
 text = ["if (!ack_synced) begin"]
 reason = "No input keeps RESYNC with ack_synced high. RESYNC is entered only through crossing_rst_n, which also clears both stages of u_ack_sync, so ack_synced is 0 in the first cycle after that reset and the state leaves at once."
+
+# DIRECTED BENCH
+[[extra_bench]]
+top = "queich_rrd_directed_tb"
+files = ["tb/rrd_tb_pkg.sv", "tb/rrd_tb_csr_master.sv", "tb/queich_rrd_directed_tb.sv"]
+plusargs = ["+test=first_pair,drain_pick,drain_pass", "+test=head_low", "+test=head_high", "+test=reset_refresh"]
+timescale = "1ns/1ps"
