@@ -2120,7 +2120,19 @@ of a first placement (``pins_follow_cells``), which moved 104 of the released pi
 sign-off run failed ``[frozen]`` on pins and pin order. With the released pins held
 through placement, the timing at placement was the same (+62.8 ps), but global routing
 left 1,289 overflowing tracks in the channel under the ordering partition, near
-(184.7, 62.7) um, and stopped (GRT-0116). The tile is therefore not closed as a drop-in:
-the front end's cells that the moved pins drew toward the channel's ends now crowd its
-middle. Spreading them (a soft blockage or a lower density over the channel) and placing
-the front end's port registers toward the released pins are the next steps.
+(184.7, 62.7) um, and stopped (GRT-0116).
+
+The channel is 8.64 um high between the redirector row and the ordering partition. Over
+both partitions only M7 is open, so every east-west wire of the front end runs in it or in
+the margins. The nets over the worst spot were short nets of the front end's own logic
+(452 of 473 crossing x = 187 um had no partition pin), placed at up to 56% density beside
+the second redirector's ``req_tag`` pins (x 180 to 188 um). Placement's own estimate showed
+the same spot at 148% of what detailed routing can fill. Without the input registers the
+spot stayed at 146%, so the registers were not its cause.
+
+The grade's tile therefore caps the cell density in that channel (``density_limits``, x
+112.8 to 355.1 um, y 58.32 to 66.96 um, 40%) during global placement. The cap is a
+placement blockage with a density limit that is removed again before legalization, which
+keeps the taps under it. Global routing then ended with no overflow (tightest spot 96%),
+detailed routing with no violation, and the routed repair met setup at +10.5 ps and hold
+at +12.1 ps (flow figures), with every pin at its released place.
