@@ -2136,3 +2136,59 @@ placement blockage with a density limit that is removed again before legalizatio
 keeps the taps under it. Global routing then ended with no overflow (tightest spot 96%),
 detailed routing with no violation, and the routed repair met setup at +10.5 ps and hold
 at +12.1 ps (flow figures), with every pin at its released place.
+
+Mutants at the tile
+-------------------
+
+Sign-off's draw at the tile moved with the grade parameter: the pick mutants now fall on
+other instances and bits (21 was ``u_pick0.u_whole.u_pick.request[3]`` at 1.1 and is
+``u_pick1.u_upper.g_cascade.u_pick.request[0]`` now), and the locked bench misses some of
+the new draw. At the product tile it misses 3, 21 and 29. Two more, 8 and 10, were proved
+to change no output in two runs but left undecided in a CI run that shared the machine. At the grade's tile it misses 9, 15, 22, 30 and
+31 of the 30 and 91, 98, 102 and 107 of the control 20, which gives 25 of 30 (at least 26
+needed).
+
+The directed tile bench (``tb/queich_rrd_directed_tb.sv``) answers them. It drives the tile
+only through its ports and checks the rules of this specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Mutants caught (product / grade)
+   * - ``first_pair``
+     - the first allocation after reset is two requests of one ID, so the younger takes
+       SRAM 0 (tag 0) and the older SRAM 1 (tag 128)
+     - 21 / 22
+   * - ``drain_pick``
+     - two banks of one lane drain in turn from the rotating start
+     - - / 15
+   * - ``drain_pass``
+     - a request to an idle bank reaches its lane in 6 cycles during another bank's drain
+     - 103 / 107
+   * - ``head_low``, ``head_high``
+     - with up to about 120 tags of one SRAM held, two tags made releasable together leave
+       lowest first, and an ID's lone tag releases the ID's next request
+     - 3, 29 / 9, 30, 31, 91
+   * - ``reset_refresh``
+     - a reset that reaches a lane while a REFpb is on its way leaves no ``cmd_refresh``
+       without ``cmd_valid``
+     - 98 / 102
+
+With it, the product's tile catches 30 of 30 and 20 of 20, and the grade's 30 of 30 and
+19 of 20 (``--only`` runs of commit c77c5c2's files). The one left, 98 at the grade
+(``late_tag[0]`` held at its reset value), changes no output: ``late_tag[0]`` is read only
+while ``late_valid[0]`` is set, and the cycle that sets it also loads ``late_tag[0]``. The
+product's run proved the same mutant (94 there) equivalent.
+
+Sign-off counts an extra bench for coverage and mutants but not under the release bars, and
+the locked bench takes no new test. Under the release bars the grade's tile therefore stays
+at 25 of 30 and fails ``mutants``. The product's tile reaches 27 of 30 there when the
+proofs of 8 and 10 finish, as they did in release 1.1's runs.
+
+Some checks of the directed bench are tighter than ``doc/interface.rst``: ``drain_pass``
+asks for exactly the pipeline's 6 cycles rather than the bound of 7, the head runs fix the
+release order across IDs of one SRAM, ``first_pair`` takes the tag pick to start at SRAM 0
+after reset, and ``reset_refresh`` assumes the reset pipeline's depth (rst_n 4 to 6 cycles
+ahead of the REFpb). A change of these details needs the bench changed with it.
