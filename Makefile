@@ -433,23 +433,35 @@ $(foreach grade,$(GRADES),$(eval signoff-$(grade): ; \
 model:
 	formal/murphi/run.sh
 
-# The reworked ordering partition against release 1.0, whose two changed files come from git,
+# The reworked ordering partition against release 1.0, whose partition files come from git,
 # renamed. Both take the same inputs, and every output is compared in every cycle.
+# LOCKSTEP_GRADE=g1000 runs the grade's RTL, with its package in place of the product's. The
+# release takes its offer and pickers from git too. Otherwise its offer would be the current
+# file, which follows the grade's package and would read a mutated picker copy.
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_RELEASE ?= a26922c
 LOCKSTEP_SEED ?= 1
-lockstep_rename := -e 's/\<rrd_ordering_head\>/rrd_ordering_head_release_1_0/g' -e 's/\<rrd_ordering\>/rrd_ordering_release_1_0/g'
-lockstep_files = rtl/rrd_pkg.sv rtl/rrd_lsb_pick_isolate.sv rtl/rrd_lsb_pick_cascade.sv rtl/rrd_lsb_pick.sv \
-  sim/fakeregfile_128x64.v rtl/rrd_sram_128x64.sv rtl/rrd_ordering_offer.sv rtl/rrd_ordering_head.sv $(1) \
-  $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv $(LOCKSTEP_DIR)/release/rrd_ordering.sv tb/rrd_ordering_lockstep_tb.sv
+LOCKSTEP_GRADE ?=
+ifneq ($(filter-out $(GRADES),$(LOCKSTEP_GRADE)),)
+$(error LOCKSTEP_GRADE must be empty or one of: $(GRADES))
+endif
+lockstep_package := rtl/$(if $(LOCKSTEP_GRADE),$(LOCKSTEP_GRADE)/)rrd_grade_pkg.sv
+lockstep_release_modules := rrd_ordering rrd_ordering_head rrd_ordering_offer rrd_lsb_pick rrd_lsb_pick_cascade
+lockstep_rename := $(foreach m,$(lockstep_release_modules),-e 's/\<$(m)\>/$(m)_release_1_0/g')
+lockstep_files = rtl/rrd_pkg.sv $(lockstep_package) rtl/rrd_lsb_pick_isolate.sv rtl/rrd_lsb_pick_cascade.sv \
+  rtl/rrd_lsb_pick_prefix.sv rtl/rrd_lsb_pick.sv sim/fakeregfile_128x64.v rtl/rrd_sram_128x64.sv \
+  rtl/rrd_ordering_offer.sv rtl/rrd_ordering_head.sv $(1) \
+  $(foreach m,$(lockstep_release_modules),$(LOCKSTEP_DIR)/release/$(m).sv) tb/rrd_ordering_lockstep_tb.sv
 
+# The release's picks stay in the cascade form whatever the grade.
 define lockstep_release
 rm -rf $(LOCKSTEP_DIR)/release && mkdir -p $(LOCKSTEP_DIR)/release
-git show $(LOCKSTEP_RELEASE):rtl/rrd_ordering.sv > $(LOCKSTEP_DIR)/release/rrd_ordering.sv
-git show $(LOCKSTEP_RELEASE):rtl/rrd_ordering_head.sv > $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv
-sed -i $(lockstep_rename) $(LOCKSTEP_DIR)/release/rrd_ordering.sv $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv
-grep -q '^module rrd_ordering_release_1_0\>' $(LOCKSTEP_DIR)/release/rrd_ordering.sv
-grep -q '^module rrd_ordering_head_release_1_0\>' $(LOCKSTEP_DIR)/release/rrd_ordering_head.sv
+for m in $(lockstep_release_modules); do \
+  git show $(LOCKSTEP_RELEASE):rtl/$$m.sv > $(LOCKSTEP_DIR)/release/$$m.sv || exit 1; \
+  sed -i $(lockstep_rename) $(LOCKSTEP_DIR)/release/$$m.sv; \
+  grep -q "^module $${m}_release_1_0\>" $(LOCKSTEP_DIR)/release/$$m.sv || { echo "$$m: not renamed"; exit 1; }; \
+done
+! grep -n 'rrd_grade_pkg\|PREFIX\|rrd_lsb_pick_prefix' $(LOCKSTEP_DIR)/release/*.sv
 endef
 
 ordering-lockstep:
@@ -472,8 +484,12 @@ ordering-lockstep-bad:
 
 # The survivors of sign-off's mutant draws in the reworked partition, each in a copy of its
 # RTL without the partition's assertions, through the lockstep bench: each must make the bench
-# fail. The failing case runs the copy with no mutant, which must survive.
-LOCKSTEP_MUTANTS ?= ordering-19 ordering-93 ordering-94 top-3 top-29
+# fail. The product runs the survivors of release 1.1's record run, LOCKSTEP_GRADE=g1000 those
+# of the grade's ordering level. The failing case runs the copy with no mutant, which must
+# survive.
+LOCKSTEP_MUTANTS_product := ordering-19 ordering-93 ordering-94 top-3 top-29
+LOCKSTEP_MUTANTS_g1000 := ordering-g1000-7 ordering-g1000-93 ordering-g1000-96 ordering-g1000-102
+LOCKSTEP_MUTANTS ?= $(LOCKSTEP_MUTANTS_$(or $(LOCKSTEP_GRADE),product))
 define lockstep_mutant_runs
 $(lockstep_release)
 rm -rf $(LOCKSTEP_DIR)/mutants

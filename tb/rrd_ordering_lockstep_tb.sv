@@ -7,6 +7,7 @@ module rrd_ordering_lockstep_tb;
   localparam int     TRIALS = 8;
   localparam int     TRIAL_ID_BASE = 192;          // trial IDs, kept out of the background
   localparam int     WATCHDOG = 4000;
+  localparam int     HEADS_SPLIT = 128;            // heads phase: lower IDs hold, upper IDs are heads
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -113,7 +114,7 @@ module rrd_ordering_lockstep_tb;
   );
 
   // BENCH STATE
-  typedef enum {RANDOM, FEW_IDS, IN_ORDER, REVERSED, TAIL, PAIRS, DRAIN} phase_t;
+  typedef enum {RANDOM, FEW_IDS, IN_ORDER, REVERSED, TAIL, PAIRS, DRAIN, HEADS} phase_t;
 
   phase_t phase = RANDOM;
   int     seed = 1;
@@ -165,6 +166,10 @@ module rrd_ordering_lockstep_tb;
   int     batch_size = 64;
   int     pair_first [256];          // pairs phase: first tag of the ID's open pair, -1 if none
   int     pair_delay_high = 600;
+  int     heads_hold = 96;               // heads phase: tags held per SRAM below the heads
+  int     heads_low [4] = '{0, 0, 0, 0};   // held tags allocated per SRAM
+  bit     heads_filled = 1'b0;
+  int     heads_batches = 0;
 
   typedef struct {
     int     id;
@@ -356,7 +361,8 @@ module rrd_ordering_lockstep_tb;
   function automatic int pick_sram(input int id, input int taken);
     int choices [$];
     for (int k = 0; k < 4; k++)
-      if (buffer[k].size() > 0 && k != last_sram[id] && k != taken) choices.push_back(k);
+      if (buffer[k].size() > 0 && k != last_sram[id] && k != taken
+          && !(phase == HEADS && !heads_filled && heads_low[k] >= heads_hold)) choices.push_back(k);
     if (choices.size() == 0) return -1;
     return choices[$urandom_range(choices.size() - 1)];
   endfunction
@@ -522,6 +528,60 @@ module rrd_ordering_lockstep_tb;
     pair_first[id] = -1;
   endfunction
 
+  // HEADS
+  // The lower IDs first take heads_hold tags of every SRAM and hold them. Each upper ID then
+  // takes one tag at a time, so the next tags of every SRAM hold lone heads. Once most of them
+  // are allocated, a random share completes within a few cycles, and the next share waits
+  // until those are released. The head pickers thus see many ready tags with random gaps above
+  // the held ones.
+  function automatic void heads_requests();
+    request_t request;
+    int free_ids [$];
+    int count;
+    bit open;
+    int percent;
+    request.due = HOLD;
+    request.trial = -1;
+    if (!heads_filled) begin
+      for (int p = 0; p < 2; p++) begin
+        request.id = int'($urandom_range(HEADS_SPLIT - 1));
+        requests.push_back(request);
+      end
+      return;
+    end
+
+    // Batches
+    count = 0;
+    open = 1'b0;
+    for (int t = 0; t < 512; t++)
+      if (allocated[t] && tag_id[t] >= HEADS_SPLIT) begin
+        count++;
+        if (due[t] != HOLD) open = 1'b1;
+      end
+    if (!open && count >= 100) begin
+      percent = random_between(25, 75);
+      for (int t = 0; t < 512; t++)
+        if (allocated[t] && tag_id[t] >= HEADS_SPLIT && int'($urandom_range(99)) < percent)
+          due[t] = cycle + 1 + random_between(0, 3);
+      heads_batches++;
+    end
+
+    for (int id = HEADS_SPLIT; id < 256; id++)
+      if (id_queue[id].size() == 0) free_ids.push_back(id);
+    free_ids.shuffle();
+    for (int i = 0; i < 2 && i < free_ids.size(); i++) begin
+      request.id = free_ids[i];
+      requests.push_back(request);
+    end
+  endfunction
+
+  function automatic void heads_served(input int tag);
+    if (heads_filled) return;
+    heads_low[tag / 128]++;
+    heads_filled = heads_low[0] >= heads_hold && heads_low[1] >= heads_hold && heads_low[2] >= heads_hold
+                   && heads_low[3] >= heads_hold;
+  endfunction
+
   // REVERSED BATCHES
   // A full batch completes youngest first, four tags a cycle.
   function automatic void release_batch();
@@ -581,6 +641,7 @@ module rrd_ordering_lockstep_tb;
           background(TRIAL_ID_BASE - 1);
         end
         PAIRS: pair_requests();
+        HEADS: heads_requests();
         default: ;
       endcase
       requests.shuffle();
@@ -589,6 +650,7 @@ module rrd_ordering_lockstep_tb;
         if (served_trial[i] >= 0) trial_served(served_trial[i], served_tag[i]);
         if (phase == REVERSED) batch.push_back(served_tag[i]);
         if (phase == PAIRS) pair_served(served_tag[i]);
+        if (phase == HEADS) heads_served(served_tag[i]);
       end
       if (phase == REVERSED && batch.size() >= batch_size) begin
         release_batch();
@@ -632,6 +694,13 @@ module rrd_ordering_lockstep_tb;
              phase.name(), start, cycle - 1, allocations - allocations_before, releases - releases_before,
              outstanding());
   endtask
+
+  function automatic void check_empty();
+    if (outstanding() > 0) fail($sformatf("%0d tags still allocated after the drain", outstanding()));
+    if (allocations != releases) fail($sformatf("%0d allocations against %0d releases", allocations, releases));
+    foreach (id_queue[id])
+      if (id_queue[id].size() > 0) fail($sformatf("ID %0d still holds %0d tags", id, id_queue[id].size()));
+  endfunction
 
   // MAIN SEQUENCE
   initial begin
@@ -701,10 +770,7 @@ module rrd_ordering_lockstep_tb;
     for (int t = 0; t < 512; t++)
       if (allocated[t] && due[t] == HOLD) due[t] = cycle + 1 + random_between(0, 20);
     run(DRAIN, 20000, 1'b1);
-    if (outstanding() > 0) fail($sformatf("%0d tags still allocated after the drain", outstanding()));
-    if (allocations != releases) fail($sformatf("%0d allocations against %0d releases", allocations, releases));
-    foreach (id_queue[id])
-      if (id_queue[id].size() > 0) fail($sformatf("ID %0d still holds %0d tags", id, id_queue[id].size()));
+    check_empty();
     if (paired == 0) fail("no cycle released two tags of one ID");
     if (late_links == 0) fail("no tail was released in the cycle of its successor's allocation");
     if (late_clears == 0) fail("no tail was released in the cycle before its successor's allocation");
@@ -720,6 +786,21 @@ module rrd_ordering_lockstep_tb;
         $display("");
       end
       if (tail_tags < 512) fail($sformatf("only %0d of 512 tags were released as such a tail", tail_tags));
+    end
+
+    // Lone heads above held tags, in each quarter of the SRAMs from the top down
+    for (int hold = 96; hold >= 0; hold -= 32) begin
+      heads_hold = hold;
+      heads_low = '{0, 0, 0, 0};
+      heads_filled = hold == 0;
+      heads_batches = 0;
+      run(HEADS, 6000);
+      $display("LOCKSTEP heads phase above %0d held tags per SRAM: %0d batches", hold, heads_batches);
+      if (heads_batches == 0) fail($sformatf("the heads phase above %0d held tags completed no batch", hold));
+      for (int t = 0; t < 512; t++)
+        if (allocated[t] && due[t] == HOLD) due[t] = cycle + 1 + random_between(0, 20);
+      run(DRAIN, 20000, 1'b1);
+      check_empty();
     end
     end_run();
   end
