@@ -154,8 +154,72 @@ The record run's sign-off of the tile failed ``[frozen]``: 104 pins and 49 place
 pin order differ from release 1.1's, because the top's flow places its pins again beside
 the cells of a first placement (``pins_follow_cells``), which the grade's floorplan had
 copied from the released DEF. The grade's tile now holds the released pins through
-placement, and with them global routing congests in the channel under the ordering
-partition. The tile is open.
+placement (b729763).
+
+Closing the tile with the released pins
+---------------------------------------
+
+With the released pins held, placement's estimate already showed a spot at 148% of what
+detailed routing can fill, at (184.7, 63.8) um in the 8.64 um channel between the second
+redirector and the ordering partition, and global routing stopped there. Of the 473 nets
+whose pins span x = 187 um in that channel, 452 join only the front end's own cells: the
+spot is dense local logic beside the second redirector's ``req_tag`` pins, at up to 56%
+cell density, where the channel must also carry the front end's east-west wires.
+
+Each run below starts from the grade tile's floorplan with the released pins (top stages
+only, four threads):
+
+.. list-table:: Tile runs with the released pins (flow figures)
+   :header-rows: 1
+
+   * - Run
+     - Placement estimate, tightest spot
+     - Global routing
+     - Setup at the tree / after the routed repair
+   * - input registers (b729763)
+     - 148% at (184.7, 63.8) um
+     - stopped, 1,289 overflowing tracks
+     - +34.8 ps / -
+   * - no input registers
+     - 148% at (184.7, 57.0) um
+     - stopped, 570 congested edges
+     - +4.8 ps / -
+   * - input registers, channel at 40% cell density
+     - 92%
+     - no overflow, tightest 96%
+     - +18.3 ps / +10.5 ps, hold +12.1 ps
+   * - no input registers, channel at 40%
+     - 90%
+     - no overflow, tightest 102%
+     - -1.5 ps / not routed
+
+The input registers were not the cause of the congestion, and without them the tile misses
+setup at the tree. The density limit (``density_limits`` in the grade's tile settings, a
+placement blockage with a 40% density limit over x 112.8 to 355.1 um, y 58.32 to 66.96 um,
+removed again before legalization so that the taps under it stay legal) spreads the
+channel's cells, and the tile routes with no violation. Every pin and the outline equal
+release 1.1's (DEF compare of the 518 pins), and the work tree's build of 1088dce gave the
+same final DEF byte for byte.
+
+The work tree's ``signoff run signoff/queich_rrd_g1000.toml`` of the tile (1088dce's
+layout, before the directed bench was added to its configuration) passed 28 checks:
+``frozen`` (pins, pin order, outline), ``slack`` (setup +45.2 ps, hold +11.2 ps), ``ir``
+(2.430% on VDD), ``drc``, ``lvs``, ``routing`` and the rest. It failed ``mutants`` (25 of
+30, see below), ``levels`` (the work tree's partition reports were older runs) and
+``record`` (no row yet). The project's checks on the grade passed in the work tree: the
+tile's utilization check (SLVT 16.7%), the IR budget (VDD 2.430% + 0.418% = 2.848%), scan
+flush, the four-state run and flat timing (setup +13.4 ps, hold +11.2 ps).
+
+Mutants at the tile
+-------------------
+
+The locked bench misses 9, 15, 22, 30 and 31 of sign-off's 30 at the grade's tile (25 of
+30, at least 26) and 3, 21 and 29 at the product's. The directed tile bench
+(``tb/queich_rrd_directed_tb.sv``, ``make directed``) catches each of them in ``--only``
+runs: the product's tile 30 of 30 and 20 of 20, the grade's 30 of 30 and 19 of 20. The
+remaining control mutant, ``late_tag[0]`` held at its reset value, changes no output, and
+sign-off proved it so at the product. Sign-off does not count an extra bench under the
+release bars, where the grade's tile stays at 25 of 30.
 
 The released product
 --------------------
@@ -172,8 +236,8 @@ after its 60-minute time-out, so the top's ``levels`` could not pass either. The
 stopped there. Both ordering partitions' configurations now give the tools twice the time
 (``patience = 6``), and the record run is to be made again on a machine of its own.
 
-Record run of the grade
------------------------
+First record run of the grade (2b5715e)
+---------------------------------------
 
 ``make -j3 signoff-g1000 SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 2b5715e
 with an empty ``build/`` and ``HOME``. It built the released layouts that the grade's
@@ -186,18 +250,170 @@ configurations now have twice the patience.
 
 Mutants 7, 93, 96 and 102 survived at the ordering partition, within the bars: 102 holds
 one span bit of the fourth head picker's prefix form at 0, 7 and 96 change the chain's
-one-hot read of b's link, and 93 holds the head rotation's low bit at 1, as at 1.1. No
-better test was written for them.
+one-hot read of b's link, and 93 holds the head rotation's low bit at 1, as at 1.1. The
+lockstep bench against release 1.0 now runs on the grade's RTL and catches all four at
+seeds 1 to 10 (``make ordering-lockstep-mutants LOCKSTEP_GRADE=g1000``, with a heads phase
+added for 102, which without it survived seeds 2, 5 and 6). It is not a sign-off bench.
+
+The run's sign-off of the tile failed ``[frozen]`` (above) and ``mutants`` (25 of 30), and
+was followed by the closing of the tile with the released pins and the directed tile
+bench, above.
+
+Record runs of 1088dce
+----------------------
+
+Both targets ran side by side on fresh clones of commit 1088dce, each with an empty
+``build/`` under /var/cache and an empty ``HOME``: ``make -j3 signoff-g1000
+SIGNOFF_FLAGS=--record`` and ``make -j3 signoff SIGNOFF_FLAGS=--record``. A CI run shared
+the machine for the first 45 minutes of each, and another later.
+
+The grade's run finished with exit 0 in 173 min. It built the released layouts that the
+grade's floorplans and freeze read, and its product files (synthesized netlists, final DEF,
+netlists, SPEF, GDS, LEF and Liberty views of the three levels, the ECO's database, DEF,
+netlist, SPEF, GDS, LEF and Liberty views and the ECO'd tile's GDS, 33 files) equal those of
+release 1.1's release build by SHA-256. The grade's final DEF files of all three levels
+equal the work tree's byte for byte.
+
+.. list-table:: Grade's record run (1088dce)
+   :header-rows: 1
+
+   * - Run or check
+     - Result
+   * - ``rrd_redirector_g1000``
+     - SIGNOFF PASS, setup +44.5 ps, hold +14.2 ps, IR 0.418%
+   * - ``rrd_ordering_g1000``
+     - SIGNOFF PASS, setup +21.6 ps, hold +13.8 ps, IR 0.375%
+   * - ``queich_rrd_g1000``
+     - SIGNOFF PASS, setup +45.2 ps, hold +11.2 ps, IR 2.430%, ``[frozen]`` and
+       ``levels`` pass; mutants 30 of 30 and 19 of 20 with the directed bench (83.3% and
+       80.0% by the locked bench alone)
+   * - ``check-layout``
+     - pass: SLVT 4.8%, 23.6% and 16.7%; utilization 63.5% and 67.6%
+   * - ``check-ir``
+     - pass: VDD 2.430% + 0.418% = 2.848%, VSS 2.204% + 0.399% = 2.602%
+   * - ``scan-flush``, ``xstate``
+     - pass at every level
+   * - ``flat-timing``
+     - setup +13.4 ps (the top's own paths, func at SS), hold +11.2 ps (func at FF)
+
+Every figure of the partitions equals the first record run's, and the run added the
+tile's 17 rows to ``runs/signoff.csv``.
+
+RESULTS_PRODUCT
+
+850 MHz against 1 GHz
+---------------------
+
+The 850 MHz column is release 1.1's release run (4410534), with the ECO'd redirector and
+tile, since the grade's redirector is built from the ECO's sources. The 1 GHz column is the
+grade's record run of 1088dce. Timing, clock, power, IR and bench figures are sign-off's;
+cells, utilization and SLVT share come from ``make check-layout`` (the ECO'd redirector's
+at 850 MHz from the same script on release 1.1's ECO DEF).
+
+.. list-table:: 850 MHz (release 1.1) against 1 GHz (record run of 1088dce)
+   :header-rows: 1
+
+   * - Figure
+     - Redirector 850
+     - Redirector 1000
+     - Ordering 850
+     - Ordering 1000
+     - Tile 850
+     - Tile 1000
+   * - Synthesized cells
+     - 15,784
+     - 16,152
+     - 47,972
+     - 48,866
+     - 9,188
+     - 9,441
+   * - Placed standard cells
+     - 18,288
+     - 18,928
+     - 53,474
+     - 56,870
+     - 15,673
+     - 16,412
+   * - Utilization
+     - 62.9%
+     - 63.5%
+     - 65.2%
+     - 67.6%
+     - 52.9%
+     - 53.0%
+   * - SLVT share
+     - 2.1%
+     - 4.8%
+     - 8.7%
+     - 23.6%
+     - 11.2%
+     - 16.7%
+   * - Setup at SS
+     - +56.6 ps
+     - +44.5 ps
+     - +58.0 ps
+     - +21.6 ps
+     - +69.1 ps
+     - +45.2 ps
+   * - Hold at FF
+     - +12.5 ps
+     - +14.2 ps
+     - +11.1 ps
+     - +13.8 ps
+     - +10.9 ps
+     - +11.2 ps
+   * - Clock insertion at SS
+     - 233.2 ps
+     - 234.7 ps
+     - 230.3 ps
+     - 251.2 ps
+     - 468.6 ps
+     - 490.4 ps
+   * - Clock skew at SS
+     - 20.2 ps
+     - 19.9 ps
+     - 16.8 ps
+     - 25.8 ps
+     - 20.6 ps
+     - 17.7 ps
+   * - Power (SRAMs included)
+     - 29.74 mW
+     - 34.97 mW
+     - 42.31 mW
+     - 50.33 mW
+     - 166.99 mW
+     - 197.29 mW
+   * - Static IR drop (VDD)
+     - 0.357%
+     - 0.418%
+     - 0.316%
+     - 0.375%
+     - 2.067%
+     - 2.430%
+   * - Requests, releases per 1,000 cycles
+     - 1,955, 1,913
+     - 1,952, 1,908
+     - 1,950, 1,907
+     - 1,957, 1,915
+     - 1,955, 1,913
+     - 1,952, 1,908
+   * - Pass latency
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+
+The tile's utilization is sign-off's figure with the partitions counted as cells, and its
+SLVT share is of its own cells. The grade's SLVT sits mostly in the ordering partition,
+whose chain closes at 1 ns only with it (23.6% of the 25% allowed). Power rises with the
+clock and the SRAMs' scaled power; the IR drop follows it and stays within the per-rail
+shares.
 
 What was not run
 ----------------
 
-- The record run's sign-off of the tile failed ``[frozen]`` (above) and ``mutants``: 25 of
-  30 caught, 83.3% against at least 85%. Survivors 9 and 31 hold span bits of the third
-  head picker's prefix form at 0, 15 a bit of a redirector's cascade pick, 22 a request
-  bit of the front end's tag pick, and 30 a constant bit of a head picker's window
-  compare. No better test was written. Its remaining checks, flat timing of the grade and
-  the project's own checks at the tile were still running when this record was written,
-  and are not reported here.
 - No ``--release`` run of either target was made, and the grade's hand-off was not
-  gathered.
+  gathered. The grade's tile will fail ``mutants`` under the release bars, where sign-off
+  counts the locked bench alone (25 of 30).

@@ -33,6 +33,23 @@ queich_rrd_eco,setup_slack_ns,0.069111
 queich_rrd_eco,synth_cells,9188
 queich_rrd_eco,timed_endpoints,9546
 queich_rrd_eco,wire_length_um,147729
+queich_rrd_g1000,bench_cycles,11184
+queich_rrd_g1000,bench_pass_latency_cycles,6
+queich_rrd_g1000,bench_releases_per_kcycle,1908
+queich_rrd_g1000,bench_requests_per_kcycle,1952
+queich_rrd_g1000,cell_area_um2,2153.36
+queich_rrd_g1000,core_area_um2,77454.6
+queich_rrd_g1000,die_area_um2,78824.4
+queich_rrd_g1000,excepted_endpoints,1436
+queich_rrd_g1000,exceptions,14
+queich_rrd_g1000,hold_slack_ns,0.011209
+queich_rrd_g1000,max_delays_ns,1
+queich_rrd_g1000,period_ns,1
+queich_rrd_g1000,power_mw,197.291
+queich_rrd_g1000,setup_slack_ns,0.04515
+queich_rrd_g1000,synth_cells,9441
+queich_rrd_g1000,timed_endpoints,9546
+queich_rrd_g1000,wire_length_um,147297
 rrd_ordering,bench_cycles,10987
 rrd_ordering,bench_pass_latency_cycles,6
 rrd_ordering,bench_releases_per_kcycle,1907

@@ -67,3 +67,6 @@
 | 2026-12-26 | grade_1ghz | queich_rrd_g1000 | routed (flow), allocation registers beside the ordering partition's pins | +12.3 | 0 | +9.8 | | 0 | | |
 | 2026-12-26 | grade_1ghz | rrd_ordering_g1000 | whole sign-off run, work tree (layout of 7fef181): every check but record passes | +21.6 | 0 | +13.8 | 0 | 0 | 56,870 placed | 8,793 cells |
 | 2026-12-26 | grade_1ghz | rrd_redirector_g1000, rrd_ordering_g1000 | make signoff-g1000 with --record, clean checkout of 2b5715e: SIGNOFF PASS at both partitions (the tile was still running) | +44.5 / +21.6 | 0 | +14.2 / +13.8 | 0 | 0 | 18,928 / 56,870 placed | 2,578 / 8,793 cells |
+| 2026-12-26 | grade_1ghz | queich_rrd_g1000 | top stages with the released pins held: global routing stopped, 1,289 overflowing tracks under the ordering partition | +34.8 (tree) | | | | | | |
+| 2026-12-26 | grade_1ghz | queich_rrd_g1000 | released pins held, channel under the ordering partition at 40% cell density: routed with no violation (flow) | +10.5 | 0 | +12.1 | 0 | 0 | 16,412 placed | |
+| 2026-12-26 | grade_1ghz | rrd_redirector_g1000, rrd_ordering_g1000, queich_rrd_g1000 | make signoff-g1000 with --record, clean checkout of 1088dce: SIGNOFF PASS at all three, own checks and flat timing pass, 173 min | +44.5 / +21.6 / +45.2 | 0 | +14.2 / +13.8 / +11.2 | 0 | 0 | 18,928 / 56,870 / 16,412 placed | 2,578 / 8,793 / 2,153 cells |
