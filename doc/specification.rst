@@ -2179,8 +2179,9 @@ only through its ports and checks the rules of this specification:
 With it, the product's tile catches 30 of 30 and 20 of 20, and the grade's 30 of 30 and
 19 of 20 (``--only`` runs of commit c77c5c2's files). The one left, 98 at the grade
 (``late_tag[0]`` held at its reset value), changes no output: ``late_tag[0]`` is read only
-while ``late_valid[0]`` is set, and the cycle that sets it also loads ``late_tag[0]``. The
-product's run proved the same mutant (94 there) equivalent.
+while ``late_valid[0]`` is set, and the cycle that sets it also loads ``late_tag[0]``. One
+``--only`` run at the product proved the same mutant (94 there) equivalent, and other runs
+left it a survivor.
 
 Sign-off counts an extra bench for coverage and mutants but not under the release bars, and
 the locked bench takes no new test. Under the release bars the grade's tile therefore stays

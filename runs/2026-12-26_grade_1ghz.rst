@@ -217,8 +217,8 @@ The locked bench misses 9, 15, 22, 30 and 31 of sign-off's 30 at the grade's til
 30, at least 26) and 3, 21 and 29 at the product's. The directed tile bench
 (``tb/queich_rrd_directed_tb.sv``, ``make directed``) catches each of them in ``--only``
 runs: the product's tile 30 of 30 and 20 of 20, the grade's 30 of 30 and 19 of 20. The
-remaining control mutant, ``late_tag[0]`` held at its reset value, changes no output, and
-sign-off proved it so at the product. Sign-off does not count an extra bench under the
+remaining control mutant, ``late_tag[0]`` held at its reset value, changes no output; one
+``--only`` run at the product proved it so, and other runs left it a survivor. Sign-off does not count an extra bench under the
 release bars, where the grade's tile stays at 25 of 30.
 
 The released product
@@ -299,7 +299,19 @@ equal the work tree's byte for byte.
 Every figure of the partitions equals the first record run's, and the run added the
 tile's 17 rows to ``runs/signoff.csv``.
 
-RESULTS_PRODUCT
+The product's run finished with exit 0 in 221 min. ``rrd_redirector``, ``rrd_ordering``,
+``queich_rrd``, ``rrd_redirector_eco`` and ``queich_rrd_eco`` gave SIGNOFF PASS with
+release 1.1's figures (setup +58.5, +58.0, +69.1, +56.6 and +69.1 ps; hold +10.7, +11.1,
++10.9, +12.5 and +10.9 ps), so the run left ``runs/signoff.csv`` byte for byte as it was.
+The project's checks, the ECO's measure (453 instances, 2.39%) and flat timing passed, and
+the flat timing summaries of the frozen and the ECO'd tile equal ``runs/flat/`` and
+``runs/flat_eco/``. Its 34 built files (synthesized netlists, final DEF, netlists, SPEF,
+GDS, LEF and Liberty views of the three levels, the ECO's synthesized netlist, database,
+DEF, netlist, SPEF, GDS, LEF and Liberty views and the ECO'd tile's GDS) equal those of
+release 1.1's release build by SHA-256. At the tile, the locked bench alone caught 90% of
+the 30 and 85% of the control 20 (mutants 8 and 10 were proved to change no output this
+time), and with the directed bench every mutant but 94 (``late_tag[0]`` held at its reset value),
+which changes no output and stayed a survivor.
 
 850 MHz against 1 GHz
 ---------------------
