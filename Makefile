@@ -301,7 +301,7 @@ handoff-reports:
 	rm -rf $(HANDOFF_DIR)/flat_timing $(HANDOFF_DIR)/signoff
 	mkdir -p $(HANDOFF_DIR)/flat_timing $(HANDOFF_DIR)/signoff
 	cp $(FLAT_DIR)/*_summary.txt $(FLAT_DIR)/*.rpt $(HANDOFF_DIR)/flat_timing/
-	for level in $(LEVELS); do cp $(SIGNOFF_DIR)/$$level$(RUN_SUFFIX)/report.json $(HANDOFF_DIR)/signoff/$$level$(RUN_SUFFIX).json; done
+	for level in $(LEVELS); do cp $(SIGNOFF_DIR)/$${level}$(RUN_SUFFIX)/report.json $(HANDOFF_DIR)/signoff/$${level}$(RUN_SUFFIX).json; done
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-reports
 else

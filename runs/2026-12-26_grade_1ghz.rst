@@ -427,5 +427,9 @@ What was not run
 ----------------
 
 - No ``--release`` run of either target was made, and the grade's hand-off was not
-  gathered. The grade's tile will fail ``mutants`` under the release bars, where sign-off
+  gathered from one. ``make handoff-g1000`` was tried on the grade's record build: it
+  stopped when copying the sign-off reports, because the shell read ``$level_g1000`` as
+  one variable. With the name braced it gathered the views of all three levels (GDS, LEF,
+  Liberty per corner, netlist, SPEF per corner, SDC by mode), the flat timing reports and
+  the sign-off reports. The grade's tile will fail ``mutants`` under the release bars, where sign-off
   counts the locked bench alone (25 of 30).
