@@ -78,7 +78,9 @@
       "+test=reset_transfer",
       "+test=model_case",
       "+test=order +seed=2",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=limits +seed=4",
+      "+test=order +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,8 @@ def main():
     parser.add_argument("--period", required=True, type=float, help="main clock period in ns")
     parser.add_argument("--constraints", required=True, help="folder with the grade's SDC files")
     parser.add_argument("--choices", required=True, help="the grade's package of implementation choices")
+    parser.add_argument("--bench-run", action="append", default=[],
+                        help="plusargs of one more run of the released bench, added after its own runs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -39,6 +41,12 @@ def main():
             raise SystemExit(f"{args.design}: the grade has no {moved}")
         sdc.append(moved)
     design["flow"]["sdc"] = sdc
+
+    runs = design["bench"]["plusargs"]
+    for run in args.bench_run:
+        if run in runs:
+            raise SystemExit(f"{args.design}: the bench already runs '{run}'")
+        runs.append(run)
 
     with open(args.out, "w") as handle:
         handle.write(json.dumps(design, indent=2) + "\n")
