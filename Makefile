@@ -45,15 +45,14 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # reads them from the checkout. The redirector and the tile take the ECO's patched sources.
 GRADE_PERIOD_g1000 := 1.0
 grade_source = $(if $(filter queich_rrd,$(1)),design_eco.json,$(if $(filter rrd_redirector,$(1)),designs/rrd_redirector_eco.json,designs/$(1).json))
-# The grade's tile runs the released bench twice more, with seeds that reach two faults its
-# own runs miss there (specification, *Mutants at the tile*): the limits test's lone heads
-# above a held train with seed 4 reach bit 113 of the third head's prefix span, and the order
-# test's tag picks with seed 12 reach the first tag picker's lowest request.
-# A tilde stands for the space inside a run's plusargs.
-GRADE_BENCH_RUNS_queich_rrd_g1000 := +test=limits~+seed=4 +test=order~+seed=12
+# The grade's tile runs the released bench's order test once more, after refresh and
+# refresh_lead in the run that lists them (specification, *Mutants at the tile*). There it
+# meets the third redirector's upper bank pick and the first tag picker's lowest request,
+# which the bench's own runs miss at the grade.
+GRADE_BENCH_EXTEND_queich_rrd_g1000 := '+test=refresh,refresh_lead' order
 $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(eval designs/$(level)_$(grade).json: $(call grade_source,$(level)) scripts/grade_design.py ; \
   python3 scripts/grade_design.py --design $$< --period $(GRADE_PERIOD_$(grade)) --constraints constraints/$(grade) \
-  --choices rtl/$(grade)/rrd_grade_pkg.sv $$(foreach run,$$(GRADE_BENCH_RUNS_$(level)_$(grade)),--bench-run '$$(subst ~, ,$$(run))') --out $$@)))
+  --choices rtl/$(grade)/rrd_grade_pkg.sv $$(if $$(GRADE_BENCH_EXTEND_$(level)_$(grade)),--bench-extend $$(GRADE_BENCH_EXTEND_$(level)_$(grade))) --out $$@)))
 grade-designs: $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),designs/$(level)_$(grade).json))
 .PHONY: grade-designs
 

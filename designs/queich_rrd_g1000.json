@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=order",
       "+test=hazard",
-      "+test=refresh,refresh_lead",
+      "+test=refresh,refresh_lead,order",
       "+test=refresh_pick",
       "+test=drain",
       "+test=limits",
@@ -78,9 +78,7 @@
       "+test=reset_transfer",
       "+test=model_case",
       "+test=order +seed=2",
-      "+test=sweep",
-      "+test=limits +seed=4",
-      "+test=order +seed=12"
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,8 +10,8 @@ def main():
     parser.add_argument("--period", required=True, type=float, help="main clock period in ns")
     parser.add_argument("--constraints", required=True, help="folder with the grade's SDC files")
     parser.add_argument("--choices", required=True, help="the grade's package of implementation choices")
-    parser.add_argument("--bench-run", action="append", default=[],
-                        help="plusargs of one more run of the released bench, added after its own runs")
+    parser.add_argument("--bench-extend", nargs=2, action="append", default=[], metavar=("RUN", "TESTS"),
+                        help="append tests to a bench run whose +test= already lists several, so that its own part runs as before")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -42,11 +42,19 @@ def main():
         sdc.append(moved)
     design["flow"]["sdc"] = sdc
 
+    # The bench runs at most twelve times, so more tests go at the end of a run. A run whose
+    # +test= lists several starts each with a phase of its own, so appending leaves its own
+    # tests cycle for cycle as they were.
     runs = design["bench"]["plusargs"]
-    for run in args.bench_run:
-        if run in runs:
-            raise SystemExit(f"{args.design}: the bench already runs '{run}'")
-        runs.append(run)
+    for run, tests in args.bench_extend:
+        if run not in runs:
+            raise SystemExit(f"{args.design}: the bench has no run '{run}'")
+        words = run.split()
+        listed = [index for index, word in enumerate(words) if word.startswith("+test=") and "," in word]
+        if len(listed) != 1:
+            raise SystemExit(f"{args.design}: run '{run}' has no +test= with a list of tests")
+        words[listed[0]] += "," + tests
+        runs[runs.index(run)] = " ".join(words)
 
     with open(args.out, "w") as handle:
         handle.write(json.dumps(design, indent=2) + "\n")
