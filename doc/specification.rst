@@ -2199,7 +2199,8 @@ tests appended to the listed run (405 runs). Runs of their own at ``limits`` wit
 and ``order`` with seeds 12 and 17 caught 9 or 22, but sign-off allows twelve runs and the
 tile has twelve. Appending ``drain,limits,order`` catches 9 and 22 instead; no appended list
 tried caught 9 and 15 together, and none caught 30 or 31. With the extended run the locked
-bench catches 27 of the grade tile's 30, and the product's configuration is unchanged. The
+bench catches 27 of the grade tile's 30 (``--only`` run and release run of a6d036d), and the
+product's configuration is unchanged. The
 product's tile reaches 27 of 30 there when the proofs of 8 and 10 finish, as they did in
 release 1.1's runs.
 

@@ -345,6 +345,190 @@ the 30 and 85% of the control 20 (mutants 8 and 10 were proved to change no outp
 time), and with the directed bench every mutant but 94 (``late_tag[0]`` held at its reset value),
 which changes no output and stayed a survivor.
 
+Release runs of a6d036d
+-----------------------
+
+Both targets ran side by side on fresh clones of commit a6d036d, each with an empty
+``build/`` under /var/cache and an empty ``HOME``, with nothing else on the machine: ``make
+-j3 signoff-g1000 SIGNOFF_FLAGS=--release`` and ``make -j3 signoff SIGNOFF_FLAGS=--release``.
+Between the record runs' commit 1088dce and a6d036d the RTL, the benches that sign-off
+runs, constraints and layout scripts are unchanged. What changed: the grade tile's bench run
+list gained the appended ``order`` test (above, through ``scripts/grade_design.py`` and the
+Makefile), the grade's hand-off copy step was mended, the lockstep bench and its targets
+took the grade's RTL, the tile's rows that the record run wrote went into
+``runs/signoff.csv``, and documents, excerpts and pictures.
+
+The grade's run finished with exit 0 in 133 min. Under the release bars, with nothing on
+the pending list:
+
+.. list-table:: Grade's release run (a6d036d)
+   :header-rows: 1
+
+   * - Run or check
+     - Result
+   * - ``rrd_redirector_g1000``
+     - SIGNOFF PASS (29 checks), setup +44.5 ps, hold +14.2 ps; mutants 30 of 30 and 20 of 20
+   * - ``rrd_ordering_g1000``
+     - SIGNOFF PASS (29 checks), setup +21.6 ps, hold +13.8 ps; mutants 29 of 30 and 17 of 20
+   * - ``queich_rrd_g1000``
+     - SIGNOFF PASS (30 checks), setup +45.2 ps, hold +11.2 ps, ``[frozen]``, ``levels``
+       and ``record`` pass; mutants by the locked bench alone 27 of 30 (90%, 8 and 11 proved
+       equivalent) and 16 of 20 (80%), missing 9, 30, 31, 91, 98, 102 and 107
+   * - ``check-layout``, ``clock-report``, ``check-ir``, ``scan-flush``, ``xstate``,
+       ``flat-timing``
+     - pass; every report equals the record run's byte for byte (SLVT 4.8%, 23.6% and
+       16.7%; VDD 2.430% + 0.418% = 2.848%; flat setup +13.4 ps, hold +11.2 ps)
+
+Every sign-off figure equals the record run's but the simulation times, the tile's
+``bench_max_cycles`` (37,033, from the extended run) and the mutant percentages, which at a
+release count the locked bench alone. The grade's final DEF, netlist and GDS of all three
+levels equal the record run's and the work tree's byte for byte, and of the 34 product files
+that the grade's run builds too, 33 equal release 1.1's by SHA-256 (the grade's target does
+not synthesize the ECO's netlist, the 34th). ``make handoff-g1000`` then gathered 48 files
+from its build under ``build/handoff/g1000/``; their SHA-256 are listed below.
+
+The product's run finished with exit 0 in 179 min. ``rrd_redirector``, ``rrd_ordering``,
+``queich_rrd``, ``rrd_redirector_eco`` and ``queich_rrd_eco`` gave SIGNOFF PASS under the
+release bars with nothing pending (28, 28, 29, 29 and 30 checks passed), and their
+``record`` checks passed. Every figure equals release 1.1's release run but the simulation
+times and the tiles' mutant percentages, whose draw moved with the grade parameter: the
+frozen tile 90.0% (93.3% at 1.1) and the ECO'd tile 93.3% (96.7%), by the locked bench
+alone. The project's checks, the ECO's measure and flat timing passed, and the flat timing
+summaries of the frozen and the ECO'd tile equal ``runs/flat/`` and ``runs/flat_eco/``. Its
+34 built files, those named under *Record runs of 1088dce*, equal release 1.1's release
+build by SHA-256.
+
+``make handoff-product`` then gathered 51 files from its build under ``build/handoff/``.
+Against release 1.1's hand-off, every view, netlist, SDC, the ECO database and DEF, the ECO
+measure and the flat timing reports are equal byte for byte. The nine SPEF files differ only
+in their ``*DATE`` line, since sign-off extracts them again in each run, and the three
+sign-off reports differ in their times and the tile's mutant figures.
+
+.. list-table:: Release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Release run
+     - Commit
+     - Result
+   * - Product (850 MHz)
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release``
+     - a6d036d
+     - exit 0, SIGNOFF PASS at five runs, 179 min
+   * - 1 GHz grade
+     - ``make -j3 signoff-g1000 SIGNOFF_FLAGS=--release``
+     - a6d036d
+     - exit 0, SIGNOFF PASS at three runs, 133 min
+
+SHA-256 of the grade's hand-off (``build/handoff/g1000/``):
+
+.. code-block:: text
+
+    a50934f79dfbcf988a9bc0b0f462a56ba75981301c972ddd0bf2e7eab4032a06  flat_timing/func_fast_hold.rpt
+    56761e1f3a7bef94e8bee27c97dac042945fd5fbdf1e49fb36a261512d6ab050  flat_timing/func_fast_setup.rpt
+    553d366926a6621813357c070a625b141766d76178dafc65246f67a450bbfe00  flat_timing/func_fast_summary.txt
+    9ec8eb8bb39f8613626e1e70843898e6db08dc5c8391eb332176573df47e3fd4  flat_timing/func_slow_hold.rpt
+    ebdec176484af5246f3873c77c56bf877b0eed69219011a44776c7d2d00978c7  flat_timing/func_slow_setup.rpt
+    619d2c000b896e315fd4bdb8a3690cd4e60c93ad8e16b9b229fba657427682ee  flat_timing/func_slow_summary.txt
+    a50934f79dfbcf988a9bc0b0f462a56ba75981301c972ddd0bf2e7eab4032a06  flat_timing/shift_fast_hold.rpt
+    a44fbb075b064baa21012757efc0866887b1ddb905dd2796a1801f1c7ba858a3  flat_timing/shift_fast_setup.rpt
+    9e5eb46a572e0aca886f0bf565ce4db898cb07b3adbd70b083ac98104c33f1c5  flat_timing/shift_fast_summary.txt
+    9ec8eb8bb39f8613626e1e70843898e6db08dc5c8391eb332176573df47e3fd4  flat_timing/shift_slow_hold.rpt
+    0328f1d6536c9d484dea86f440021a7238115d9868f75b28b29ecaa02bfeb5f5  flat_timing/shift_slow_setup.rpt
+    7760a01927244e3e508be3f29d23494c53827a017e07a155312ef7da28043289  flat_timing/shift_slow_summary.txt
+    dee7f9e266ba5b813bf77ec391e0b8be962907ffdd037ddbe07ed1f40fd8e45a  queich_rrd/queich_rrd.func.sdc
+    e97ec95e3661ab0db8f5457dd529e53d44e367a0e7889d2ed385b308c97f8a85  queich_rrd/queich_rrd.gds
+    7fe4d330c04df9043dde9629535d40cd6f640055b028f018f861c36658326466  queich_rrd/queich_rrd.lef
+    2293a8458d71d82cc3b4fbaca3b507ce87ae219eda344c70a85876e2cdf3f78e  queich_rrd/queich_rrd.shift.sdc
+    76f6ef3738f91f20f1287c2c61cf61cfc08585bbe9eb83cace6e33b3687aa683  queich_rrd/queich_rrd.v
+    c1364470a9161c16671e8e6459b2534b6d5445b65d9fb964c9616b46fece756f  queich_rrd/queich_rrd_FF.spef
+    c1364470a9161c16671e8e6459b2534b6d5445b65d9fb964c9616b46fece756f  queich_rrd/queich_rrd_SS.spef
+    c1364470a9161c16671e8e6459b2534b6d5445b65d9fb964c9616b46fece756f  queich_rrd/queich_rrd_TT.spef
+    26cb4298e883b1d6b0cece875422df71b4c0bea3cca2139f6821ca0826c5db13  queich_rrd/queich_rrd_fast.lib
+    febd126f805dfdfdb30f4d9888c7716204c46a656d3582cf0529a38d9603521e  queich_rrd/queich_rrd_slow.lib
+    fe624cfcc9b645d937c2946dbed8de5a0d50414f838d681c8c5cf420312754f1  queich_rrd/queich_rrd_typical.lib
+    2661158dc48380555d7480010009235840e8b50bcd8157d6eed4cbd996de794a  rrd_ordering/rrd_ordering.func.sdc
+    6fbd29e7244bcbe9afebaf855d1899e3af43dc1e5f9490f4dc8445582f6a2aa7  rrd_ordering/rrd_ordering.gds
+    cde3328068b7baf8d57b0efe2db78ddd1bed4351fcadeb975968ec5132193bbc  rrd_ordering/rrd_ordering.lef
+    0bda54a18dbd1f56d087ffc01caeab8c09a65e61dc5e89593f88fa25ebdecdfd  rrd_ordering/rrd_ordering.shift.sdc
+    16d74170cceb4a60755143148c6bf773821c43f42173e7f36f06f83f2e8163ab  rrd_ordering/rrd_ordering.v
+    97f6fff3878785f5bf934b51cc6bfe8d664f9b4c302c0411fd768349b5514094  rrd_ordering/rrd_ordering_FF.spef
+    97f6fff3878785f5bf934b51cc6bfe8d664f9b4c302c0411fd768349b5514094  rrd_ordering/rrd_ordering_SS.spef
+    97f6fff3878785f5bf934b51cc6bfe8d664f9b4c302c0411fd768349b5514094  rrd_ordering/rrd_ordering_TT.spef
+    9997caf87faae84fc6510beba635bdafe9b4ec0bc07768bea99c769305e3e059  rrd_ordering/rrd_ordering_fast.lib
+    b659cc88a148d287219169a139938f3de360195684744438ba46b6aed7c6c08e  rrd_ordering/rrd_ordering_slow.lib
+    a89d30a21ee2146d644ba04296c0760b55671117dc9a3ef28ba4ec3e7054c151  rrd_ordering/rrd_ordering_typical.lib
+    edd40e3b165f4fc9457a9aadffbe6a6bea64bc045c8e5d0f5f20700c77239cff  rrd_redirector/rrd_redirector.func.sdc
+    16e0ab776dca24fbebe9d60757b2d9f10171ced4a489e48b89ab1ed12b60e364  rrd_redirector/rrd_redirector.gds
+    b491d2438074eb8d756b742537873a9b4e57a544de2417c39d1965fae23ef099  rrd_redirector/rrd_redirector.lef
+    eda62688869800abf8b6d888affb14f9ce48c93db1621b7316f48a7ef477f209  rrd_redirector/rrd_redirector.shift.sdc
+    37141927e16fac9fa003371b85dd879559c7f94b2e316a8640ec409f6338df74  rrd_redirector/rrd_redirector.v
+    bdd8e9f356350a944dd00ef8fa7fe0875f0502e0a61878c2b7d8be639981a6e9  rrd_redirector/rrd_redirector_FF.spef
+    bdd8e9f356350a944dd00ef8fa7fe0875f0502e0a61878c2b7d8be639981a6e9  rrd_redirector/rrd_redirector_SS.spef
+    bdd8e9f356350a944dd00ef8fa7fe0875f0502e0a61878c2b7d8be639981a6e9  rrd_redirector/rrd_redirector_TT.spef
+    2cf068e932f449a422de1c3288cf607bab36a37455161ded54815fada9a6bf92  rrd_redirector/rrd_redirector_fast.lib
+    46a10c37ee04e7d60465be38ed7b61c67aa42da6bbdd9590ee91bfb9ae072a6b  rrd_redirector/rrd_redirector_slow.lib
+    e5c25d6e708d33fd99f29e2053bb937bc0c2bc30f4e38ee09142272065019701  rrd_redirector/rrd_redirector_typical.lib
+    7133a65fdc27f88a1d4f657442c287765df156cbedab355470b6d8d4ab6bfcd1  signoff/queich_rrd_g1000.json
+    8b50d8289a7e1826605d707bb51654e380c412fd6096623be0bde2b9b3d73d09  signoff/rrd_ordering_g1000.json
+    877ac5699fbdeaf37ecf0759498c90bbee9b6c1c7234c0cf54d84e84f353cf4d  signoff/rrd_redirector_g1000.json
+
+SHA-256 of the product's hand-off (``build/handoff/``):
+
+.. code-block:: text
+
+    6e6928fc2929be1f477a464f9f810777bdc2069307817cdba39adde4c33d345f  eco/7_eco.def
+    b7fe03ddd95414e79a44cc4eebd972fce9873b762e9fb0e0165ab9622858e84c  eco/7_eco.odb
+    0ac6447d8f23a0088b4657505bab3426988a77153e172460ae7466223ab1bac6  eco/eco_share.txt
+    bc72a56d843337b1bee9bf5001759cf6622728a7a67725d9aff50ca9d9970376  flat_timing/func_fast_hold.rpt
+    074e13bb950c28aa4512b1c405e06a81edb22b7a257bc16716cd738cb8f61571  flat_timing/func_fast_setup.rpt
+    baae7d6dfb6737a62a814d3ba4ead30659eafc25a311825f326d1a961ef5384b  flat_timing/func_fast_summary.txt
+    477c3aa5a7fcabf716b975748868f485338a30a9e51b8d41fa3f37c61f470d02  flat_timing/func_slow_hold.rpt
+    030f0c8ed2f6f53307606c038070cf7cde5502fc78ba28bf18a9457ba0011e38  flat_timing/func_slow_setup.rpt
+    f1b00b31414f4525b242460a9b5bfec2aa4e0dcdbdc249a7c536ab566c5aa833  flat_timing/func_slow_summary.txt
+    bc72a56d843337b1bee9bf5001759cf6622728a7a67725d9aff50ca9d9970376  flat_timing/shift_fast_hold.rpt
+    dd130ae6ebddae40039f48a990f1fde11b7dce48a17ce0409681510b3c47f83b  flat_timing/shift_fast_setup.rpt
+    ec415ec3d72b448de07635151b57d6f6db03f2570e599ca809dca47f4b744042  flat_timing/shift_fast_summary.txt
+    477c3aa5a7fcabf716b975748868f485338a30a9e51b8d41fa3f37c61f470d02  flat_timing/shift_slow_hold.rpt
+    0817c644b720a806aa3984c3109c24380b5d5909db87bae940d46074071c430e  flat_timing/shift_slow_setup.rpt
+    e5cbba18346bd58ff11ab7373bcfcc9d5ad942d57e0178740d5590f26d276998  flat_timing/shift_slow_summary.txt
+    7f625ca22d6889a4d83138b95acae4c7b2bd4d2f9ccf24dd10041d842b02f03f  queich_rrd/queich_rrd.func.sdc
+    c164157741f1d30d6e4c75b4332701b6d9461945f65c5731e3e804b7f42d92be  queich_rrd/queich_rrd.gds
+    7fe4d330c04df9043dde9629535d40cd6f640055b028f018f861c36658326466  queich_rrd/queich_rrd.lef
+    39274b215212f2d7a5a132047a4d75375ecb61e60e0799137cff743deb8ea10b  queich_rrd/queich_rrd.shift.sdc
+    64f10cc51945552bb098341c501b1c05b013a3ac54f4131a922b8178cffdb96d  queich_rrd/queich_rrd.v
+    d79fb959055a1011b9fd5d4d2944ab47b65eb3936e7b616f802a88e376509309  queich_rrd/queich_rrd_FF.spef
+    d79fb959055a1011b9fd5d4d2944ab47b65eb3936e7b616f802a88e376509309  queich_rrd/queich_rrd_SS.spef
+    d79fb959055a1011b9fd5d4d2944ab47b65eb3936e7b616f802a88e376509309  queich_rrd/queich_rrd_TT.spef
+    95da6b61d5e46198c3a13a1e61035edd5750f335c76cd9eed412b9a7824e10b2  queich_rrd/queich_rrd_fast.lib
+    598860757034fa0e8400b1ca31a17423824ed395cd1b68522a3f74e200fc0979  queich_rrd/queich_rrd_slow.lib
+    8385e7787b8ebc6d69a89fba1629267f0f890d66c09ea2a5ddae54e896a1bbdf  queich_rrd/queich_rrd_typical.lib
+    8e9ef83b03bfcb123bfa7ab59f2296eaf0983607c72984ca05d06ce13e33fe61  rrd_ordering/rrd_ordering.func.sdc
+    46315c0d94bb7638446c2edca3c0de337badadba22570109bf9f7ada75eb9cc8  rrd_ordering/rrd_ordering.gds
+    cde3328068b7baf8d57b0efe2db78ddd1bed4351fcadeb975968ec5132193bbc  rrd_ordering/rrd_ordering.lef
+    0bda54a18dbd1f56d087ffc01caeab8c09a65e61dc5e89593f88fa25ebdecdfd  rrd_ordering/rrd_ordering.shift.sdc
+    5aa5f34a9ee20d61851bbf7b9b4b59b775b096dd881fee9e94e69b6ce59a066c  rrd_ordering/rrd_ordering.v
+    b8a207b728353d231f64755777d6fc304f8a5a8d858fd379aadd5039bfbdba11  rrd_ordering/rrd_ordering_FF.spef
+    b8a207b728353d231f64755777d6fc304f8a5a8d858fd379aadd5039bfbdba11  rrd_ordering/rrd_ordering_SS.spef
+    b8a207b728353d231f64755777d6fc304f8a5a8d858fd379aadd5039bfbdba11  rrd_ordering/rrd_ordering_TT.spef
+    f4c51be92c32e96e31c875964bd98e9f3cde869788b787a45ba8b2c6d6c10975  rrd_ordering/rrd_ordering_fast.lib
+    a1517c528468a43dcb2f63c1caaaf601444a15e3e7a0e343196235a55530fba4  rrd_ordering/rrd_ordering_slow.lib
+    0646c8f4dbd0d76a23181293a3172311f2a9d34ed0b5408a7bad258fba822176  rrd_ordering/rrd_ordering_typical.lib
+    4ed2f4949c2660fabda2ae4353fb68a29b424ca906b8a906f98b3a6e1f8a4546  rrd_redirector/rrd_redirector.func.sdc
+    369a8455d414446340b4f9d49dfa8f0f54ced46145c4401499954b0e8ef1a8fe  rrd_redirector/rrd_redirector.gds
+    b491d2438074eb8d756b742537873a9b4e57a544de2417c39d1965fae23ef099  rrd_redirector/rrd_redirector.lef
+    eda62688869800abf8b6d888affb14f9ce48c93db1621b7316f48a7ef477f209  rrd_redirector/rrd_redirector.shift.sdc
+    cd625a5dcb025c90d0f102729caa3e23985431c7df58899ff69ee4eeb6b8dd54  rrd_redirector/rrd_redirector.v
+    1c23ad90d4859c04cefc9590c5366fe0405df67f337ad41d6bc42647d0c0db48  rrd_redirector/rrd_redirector_FF.spef
+    1c23ad90d4859c04cefc9590c5366fe0405df67f337ad41d6bc42647d0c0db48  rrd_redirector/rrd_redirector_SS.spef
+    1c23ad90d4859c04cefc9590c5366fe0405df67f337ad41d6bc42647d0c0db48  rrd_redirector/rrd_redirector_TT.spef
+    625e32cab3f9d3d805df1aa68259f045fe65ec08bf3247fafc4d9f91134dd3ba  rrd_redirector/rrd_redirector_fast.lib
+    d9d6ec17493c72835a2803aae0b53a9df070d969ce3d685ace9e20cf30fcc582  rrd_redirector/rrd_redirector_slow.lib
+    9ebbd718ad4911b025b88c3b1048f13668426925ca10e593fe69ceb7ce9f9f24  rrd_redirector/rrd_redirector_typical.lib
+    7d3ea6ee850fadd1a85377f7828e57e34df72b1d6755db5d7a93d268410d8fd3  signoff/queich_rrd_eco.json
+    879b3928729e1b2a4522b175072759435348c3cacbfb710a184e89def50ef5e2  signoff/rrd_ordering.json
+    9851bd270572aa6cb83d9d4ae4d03f7080aad061b5c5041a7bc9aadc16651598  signoff/rrd_redirector_eco.json
+
 850 MHz against 1 GHz
 ---------------------
 
@@ -458,10 +642,10 @@ shares.
 What was not run
 ----------------
 
-- No ``--release`` run of either target was made, and the grade's hand-off was not
-  gathered from one. ``make handoff-g1000`` was tried on the grade's record build: it
-  stopped when copying the sign-off reports, because the shell read ``$level_g1000`` as
-  one variable. With the name braced it gathered the views of all three levels (GDS, LEF,
-  Liberty per corner, netlist, SPEF per corner, SDC by mode), the flat timing reports and
-  the sign-off reports. The grade's tile will fail ``mutants`` under the release bars, where sign-off
-  counts the locked bench alone (25 of 30).
+- The grade's mutants with the extended refresh run were run in one ``--only`` run and the
+  release run; the product's configuration keeps release 1.1's runs, and whether the
+  extension would also catch the product tile's survivors was not tried.
+- The corrected notes of sign-off on partition views (one corner a session, from an SDC
+  without ``set_driving_cell``) were read again: the flow already writes each view so
+  (``flow/abstract.tcl`` under ``flow/flow.mk``, ``doc/integration.rst``), and nothing was
+  changed or run again for them.

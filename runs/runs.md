@@ -71,3 +71,5 @@
 | 2026-12-26 | grade_1ghz | queich_rrd_g1000 | released pins held, channel under the ordering partition at 40% cell density: routed with no violation (flow) | +10.5 | 0 | +12.1 | 0 | 0 | 16,412 placed | |
 | 2026-12-26 | grade_1ghz | rrd_redirector_g1000, rrd_ordering_g1000, queich_rrd_g1000 | make signoff-g1000 with --record, clean checkout of 1088dce: SIGNOFF PASS at all three, own checks and flat timing pass, 173 min | +44.5 / +21.6 / +45.2 | 0 | +14.2 / +13.8 / +11.2 | 0 | 0 | 18,928 / 56,870 / 16,412 placed | 2,578 / 8,793 / 2,153 cells |
 | 2026-12-26 | grade_1ghz | rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco, queich_rrd_eco | make signoff with --record, clean checkout of 1088dce: SIGNOFF PASS at all five with release 1.1's figures, own checks, eco-share and flat timing pass, 221 min; 34 built files equal 1.1's | +58.5 / +58.0 / +69.1 / +56.6 / +69.1 | 0 | +10.7 / +11.1 / +10.9 / +12.5 / +10.9 | 0 | 0 | | |
+| 2026-12-26 | grade_1ghz | rrd_redirector_g1000, rrd_ordering_g1000, queich_rrd_g1000 | make signoff-g1000 with --release, clean checkout of a6d036d: SIGNOFF PASS at all three under the release bars, own checks and flat timing pass, every figure as recorded, 133 min; tile mutants 27 of 30 by the locked bench | +44.5 / +21.6 / +45.2 | 0 | +14.2 / +13.8 / +11.2 | 0 | 0 | 18,928 / 56,870 / 16,412 placed | 2,578 / 8,793 / 2,153 cells |
+| 2026-12-26 | grade_1ghz | rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco, queich_rrd_eco | make signoff with --release, clean checkout of a6d036d: SIGNOFF PASS at all five under the release bars with release 1.1's figures, own checks, eco-share and flat timing pass, 179 min; 34 built files equal 1.1's | +58.5 / +58.0 / +69.1 / +56.6 / +69.1 | 0 | +10.7 / +11.1 / +10.9 / +12.5 / +10.9 | 0 | 0 | | |
