@@ -23,6 +23,9 @@ Reset
   The network must wait for ready, not for a fixed time.
 - After either reset, the register master must wait for ``csr_ack``, which follows the
   reload (within 32 ``csr_clk`` periods).
+- Where the configuration must survive a reset of one domain, the other reset must not
+  be asserted until 32 ``csr_clk`` periods after it ends. Otherwise the registers and
+  the active configuration can return to reset values.
 
 
 Schedulers

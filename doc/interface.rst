@@ -170,7 +170,7 @@ Ports
      - in
      - north-west
      - 4.0 ns
-     - byte address, bits 1:0 not decoded
+     - byte address; one with bits 1:0 not 0 is an unused address
    * - ``csr_wdata``
      - 32
      - in
@@ -287,7 +287,8 @@ Requests
   Port 0 is older than port 1 in the same cycle.
 - ``reqN_ready`` falls within 3 ``clk`` cycles of ``rst_n`` and stays low until the
   configuration is loaded after it. It is also low while a hash commit is pending and
-  when the port queue has no room for a pair. Both ports stall together.
+  when the port queue has no room for a pair, and high otherwise. Both ports stall
+  together.
 - The tag a request receives is the design's choice. The testbench treats tags as
   opaque and checks their ownership, since no tag is given to two requests that are
   outstanding at the same time.
@@ -353,10 +354,11 @@ The tile raises ``csr_ack``, with ``csr_rdata`` valid while it is high for a rea
 master drops ``csr_req``, then the tile drops ``csr_ack``.
 
 Every access, read or write, is one transfer to the ``clk`` side and is acknowledged
-after the ``clk`` side has served it, about 5 to 6 ``csr_clk`` periods after ``csr_req``
-rises. ``csr_rdata`` is 0 during a write's acknowledge and while ``csr_ack`` is low,
-except that a reset drops ``csr_ack`` at once and ``csr_rdata`` clears up to 3
-``csr_clk`` periods later.
+after the ``clk`` side has served it. ``csr_ack`` rises on the 5th ``csr_clk`` rising edge
+after ``csr_req`` rises, at rest and back to back. ``csr_rdata`` is 0 during a write's
+acknowledge and while ``csr_ack`` is low, except at a reset. ``csr_ack`` falls within 3
+``csr_clk`` cycles of ``csr_rst_n``, and within 3 ``clk`` and 3 ``csr_clk`` cycles of
+``rst_n``, and ``csr_rdata`` clears up to 3 ``csr_clk`` periods after ``csr_ack`` falls.
 
 
 Registers
@@ -474,11 +476,14 @@ Where requests meet
      - Joins the pending commit if it reaches the ``clk`` side before the masks apply,
        otherwise it stays staged for the next commit. Software should not rely on
        either.
-   * - Full window, full bank queue, or no free tag
+   * - Full window, full bank queue, or no usable free tag, so with many IDs fewer
+       than 512 requests can be outstanding
      - The request waits. The input buffer, then the dispatch buffer, then the ports
        fill, and both ports' ready fall. Nothing is dropped.
    * - A register access during ``rst_n``, ``csr_rst_n`` or both
-     - Not acknowledged. ``csr_ack`` is low while either reset is asserted.
+     - Not acknowledged. ``csr_ack`` falls within 3 ``csr_clk`` cycles of ``csr_rst_n``,
+       and within 3 ``clk`` and 3 ``csr_clk`` cycles of ``rst_n``, and stays low while
+       either reset is asserted.
    * - A register access in the first cycle after ``rst_n`` alone ends
      - Acknowledged once the ``clk`` side has loaded the registers, within 32
        ``csr_clk`` periods. Reads return the values from before the reset.
@@ -497,8 +502,18 @@ Where requests meet
      - The write takes effect if the ``clk`` side loaded it before the reset reached
        it, otherwise not. Either way the registers reload from the ``clk`` side, so
        register reads and the active configuration agree.
+   * - A register write under way or raised when ``rst_n`` alone is asserted
+     - Takes effect if the register side took it before the reset reached it, otherwise
+       not. Either way register reads and the active configuration agree.
+   * - ``rst_n`` or ``csr_rst_n`` asserted less than 32 ``csr_clk`` periods after the
+       other reset ends
+     - The registers and the active configuration can return to reset values, as after
+       both.
    * - A hash commit waiting when ``csr_rst_n`` alone is asserted
-     - Cancelled. The active hash stays and ready returns.
+     - Cancelled within 3 ``csr_clk`` and 5 ``clk`` cycles of ``csr_rst_n`` falling. The
+       active hash stays and ready follows the ready rule again.
    * - Requests, completions or ``cplN_refresh`` during ``rst_n``
-     - Ignored. Ready is low, and the lanes and release ports are idle. A completion of
-       a tag issued before ``rst_n`` is an unknown tag afterwards.
+     - Ignored. Ready falls within 3 ``clk`` cycles of ``rst_n``, and a word taken before
+       it falls is lost with the reset. From 5 ``clk`` cycles after ``rst_n`` falls the
+       lanes and release ports are idle. A completion of a tag issued before ``rst_n`` is
+       an unknown tag afterwards.

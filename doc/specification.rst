@@ -252,10 +252,10 @@ Port queue and ready
   order, port 0 before port 1 of the same cycle.
 - ``req0_ready`` and ``req1_ready`` are one flop ANDed with the synchronized ``rst_n``,
   so they are always equal and both ports stall together. Ready falls within 3 ``clk``
-  cycles of ``rst_n``. Otherwise ready is high in cycle t+1 only if, in cycle t, the
-  configuration was loaded, no hash commit was pending, and the queue's entries at the
-  end of the cycle plus the words accepted in that cycle were at most 4, which leaves
-  room in the queue for a pair accepted in t+1.
+  cycles of ``rst_n``. Otherwise ready is high in cycle t+1 if and only if, in cycle t,
+  the configuration was loaded, no hash commit was pending, and the queue's entries at
+  the end of the cycle plus the words accepted in that cycle were at most 4, which
+  leaves room in the queue for a pair accepted in t+1.
 
 Tag attach and allocation
 -------------------------
@@ -1187,8 +1187,9 @@ Crossings
   ``HASH_COMMIT`` also sets commit pending, which clears when the masks apply. A
   ``STATUS`` write clears the bits written with 1.
 - The acknowledge carries ``STATUS`` and commit pending back as they were when the
-  transfer was served. The register side acknowledges the access only after that, about
-  5 to 6 ``csr_clk`` cycles after ``csr_req`` rises.
+  transfer was served. The register side acknowledges the access only after that, so
+  ``csr_ack`` rises on the 5th ``csr_clk`` rising edge after ``csr_req`` rises, at rest
+  and back to back.
 
 
 Resets
@@ -1197,10 +1198,14 @@ Resets
 ``rst_n`` and ``csr_rst_n`` are raw inputs. Each passes a two-stage ``rrd_sync`` in its
 own domain, because the ASAP7 scan flops have no asynchronous reset, so assertion is
 synchronized too. The synchronizer output is sent to the other domain, where it passes
-another ``rrd_sync``, and reaches its own domain's logic through 2 more flops, so the
-far end of every crossing is held before the near end changes. The last flop has one
-copy per destination, six in the ``clk`` domain (four redirectors, the ordering
-partition and the front end). The partitions take it as an ordinary synchronous input.
+another ``rrd_sync``, and reaches its own domain's logic through 2 more flops. For
+``csr_rst_n`` the far end of every crossing is therefore held before the near end
+changes. For ``rst_n`` the ``clk`` side's crossing ends are reset 3 to 4 ``clk`` cycles
+after ``rst_n`` falls and the register side's 3 to 4 ``csr_clk`` cycles after that, so a
+transfer can be served on the ``clk`` side and then cut. The interface allows either
+outcome of such an access. The last flop has one copy per destination, six in the
+``clk`` domain (four redirectors, the ordering partition and the front end). The
+partitions take it as an ordinary synchronous input.
 
 The ends of every crossing are reset while either domain is. The register values are
 reset only by ``csr_rst_n``. On the ``clk`` side ``rst_n`` resets every control bit and
@@ -1220,7 +1225,7 @@ it is loaded again.
      - register values kept, crossing ends reset
      - the first transfer loads everything from the register side, and the masks apply
        at once (no tag is outstanding). The refresh timers restart from it and ready
-       rises.
+       rises 2 ``clk`` cycles after it.
    * - ``csr_rst_n`` alone
      - active configuration, ``STATUS`` bits and traffic kept, crossing ends reset. A
        pending hash commit is cancelled and the active hash stays.

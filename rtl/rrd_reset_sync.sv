@@ -31,8 +31,8 @@ module rrd_reset_sync #(
 
   // PIPELINE
   // The own reset reaches this domain's logic two cycles after it leaves for the
-  // other domain, so the far end of every crossing is already held when the near
-  // end changes. The last stage has one copy per destination.
+  // other domain. Only where the other clock is the faster (csr_rst_n) is the far end
+  // of every crossing then held first. The last stage has one copy per destination.
   always_ff @(posedge clk) begin
     pipe_rst_n <= domain_rst_n;
     local_rst_n <= {COPIES{pipe_rst_n}};
