@@ -332,12 +332,15 @@ endif
 
 # FLAT TIMING
 # The whole tile from every level's final netlist and extracted parasitics, as sign-off wrote
-# them, in both modes at the slow and fast corners, one session each.
+# them, in both modes at the slow and fast corners, one session each. The mode's own
+# constraints come first, then the SRAM derate that only flat runs read, at every grade.
 FLAT_DIR ?= $(LAYOUT_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSTANCES := u_redirector_0:rrd_redirector u_redirector_1:rrd_redirector u_redirector_2:rrd_redirector \
   u_redirector_3:rrd_redirector u_ordering:rrd_ordering
+FLAT_LEVELS := top $(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))))
+FLAT_SRAM_SDC := constraints/queich_rrd.flat.sdc
 flat_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # A level's netlist and parasitics come from its sign-off run, FLAT_RUN_<level> naming another.
 flat_source = $(SIGNOFF_DIR)/$(or $(FLAT_RUN_$(1)),$(1)$(RUN_SUFFIX))
@@ -345,9 +348,11 @@ flat_netlists = $(foreach level,$(PARTITIONS) queich_rrd,$(call flat_source,$(le
 flat_spefs = $(foreach level,$(PARTITIONS) queich_rrd,$(call flat_source,$(level))/parasitics/$(call flat_code,$(1)).spef)
 
 define flat_run
-$(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl $(CONSTRAINTS)/queich_rrd.$(1).sdc $(flat_netlists) $(call flat_spefs,$(2))
+$(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl $(CONSTRAINTS)/queich_rrd.$(1).sdc $(FLAT_SRAM_SDC) $(flat_netlists) \
+  $(call flat_spefs,$(2))
 	mkdir -p $(FLAT_DIR)
-	export FLAT_TOP=queich_rrd FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath $(CONSTRAINTS)/queich_rrd.$(1).sdc) \
+	export FLAT_TOP=queich_rrd FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  FLAT_SDC="$(abspath $(CONSTRAINTS)/queich_rrd.$(1).sdc $(FLAT_SRAM_SDC))" \
 	  FLAT_NETLISTS="$(abspath $(flat_netlists))" \
 	  FLAT_TOP_SPEF=$(abspath $(call flat_source,queich_rrd)/parasitics/$(call flat_code,$(2)).spef) \
 	  FLAT_INSTANCE_SPEF="$(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) $(abspath $(call flat_source,$(word 2,$(subst :, ,$(pair))))/parasitics/$(call flat_code,$(2)).spef))" \
@@ -356,8 +361,17 @@ $(FLAT_DIR)/$(1)_$(2)_summary.txt: scripts/flat_timing.tcl $(CONSTRAINTS)/queich
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
+# Every level's worst setup and hold slack, in each mode and at each corner, must be at least 0.
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner)_summary.txt))
-	@cat $^
+	python3 scripts/check_flat_timing.py $(foreach level,$(FLAT_LEVELS),--level $(level)) $^
+
+# A summary with one hold slack of -20 ps and one without the ordering partition's figures:
+# the check must fail on the first with exit code 1 and on the second with 2.
+flat-timing-bad:
+	python3 scripts/check_flat_timing.py $(foreach level,$(FLAT_LEVELS),--level $(level)) \
+	  tests/cases/flat_negative_summary.txt; test $$? -eq 1
+	python3 scripts/check_flat_timing.py $(foreach level,$(FLAT_LEVELS),--level $(level)) \
+	  tests/cases/flat_missing_summary.txt; test $$? -eq 2
 
 # SIGN-OFF
 # The grade's levels are judged from their netlists, since CI does not place them.
@@ -545,9 +559,9 @@ ci: ci-checks
 	$(MAKE) -j1 bench bench-eco
 
 ci-checks: ci-grades redirector-starvation redirector-starvation-bad directed directed-bad picker picker-bad path-classes-bad synth cells cells-bad cell-groups-bad check-floorplan-rrd_redirector check-floorplan-bad equiv equiv-bad early \
-  check-layout-bad netlist-checks-bad
+  check-layout-bad netlist-checks-bad flat-timing-bad
 
 .DEFAULT_GOAL := synth
 
-.PHONY: ci-grades ci-checks handoff netlist-checks-bad signoff flat-timing synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
+.PHONY: ci-grades ci-checks handoff netlist-checks-bad signoff flat-timing flat-timing-bad synth cells cells-bad cell-groups cell-groups-bad equiv equiv-bad early bench model picker picker-bad ci \
   $(foreach level,$(LEVELS),early-$(level) bench-$(level))

@@ -1,9 +1,10 @@
 # Flat timing of the whole tile: every level's final netlist and extracted parasitics, one mode
 # and one corner a session. The inputs come in the environment:
-#   FLAT_TOP, FLAT_MODE (func or shift), FLAT_CORNER (slow, typical or fast), FLAT_SDC,
+#   FLAT_TOP, FLAT_MODE (func or shift), FLAT_CORNER (slow, typical or fast), FLAT_SDC (files),
 #   FLAT_NETLISTS (the top's and each partition's netlist), FLAT_TOP_SPEF,
 #   FLAT_INSTANCE_SPEF (pairs of instance and SPEF file), FLAT_REPORT (folder).
-# It fails where an input is missing or a net stays without parasitics.
+# It fails where an input is missing or a net stays without parasitics. Its summary's slacks
+# are compared with zero by scripts/check_flat_timing.py.
 
 proc required {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -50,7 +51,9 @@ link_design $top
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc [input_file [required FLAT_SDC]]
+foreach sdc [required FLAT_SDC] {
+  read_sdc [input_file $sdc]
+}
 set_propagated_clock [all_clocks]
 
 # PARASITICS
