@@ -185,10 +185,13 @@ Hand-off views
 ``build/handoff/``. It needs the layouts and the sign-off runs of ``make signoff``, whose
 SPEF files it takes. The 1 GHz grade's views (GDS, LEF, Liberty per corner, netlist, SPEF
 per corner and SDC by mode) go to ``build/handoff/g1000/`` in the same way, after ``make
-signoff-g1000``; ``make handoff-product`` and ``make handoff-g1000`` gather either alone. Release 1.1 was gathered from the build of its release run (a clean
-checkout of commit 4410534), and ``runs/2026-12-26_release_1_1.rst`` lists every file with
-its SHA-256. The redirector's files and the ECO database are those of release 1.0
-(``runs/2026-12-25_release_1_0.rst``) but for the SPEF files' ``*DATE`` line.
+signoff-g1000``; ``make handoff-product`` and ``make handoff-g1000`` gather either alone.
+Release 1.2 was gathered from the builds of its release runs (clean checkouts of commit
+a6d036d), and ``runs/2026-12-26_grade_1ghz.rst`` lists every file with its SHA-256. The
+flat timing files were gathered again with the SRAM derate at commit 530f472, and
+``runs/2026-12-27_flat_timing_check.rst`` lists those that changed. The product's views
+are those of release 1.1 (``runs/2026-12-26_release_1_1.rst``) but for the SPEF files'
+``*DATE`` line.
 
 .. list-table::
    :header-rows: 1

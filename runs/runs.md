@@ -73,3 +73,6 @@
 | 2026-12-26 | grade_1ghz | rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco, queich_rrd_eco | make signoff with --record, clean checkout of 1088dce: SIGNOFF PASS at all five with release 1.1's figures, own checks, eco-share and flat timing pass, 221 min; 34 built files equal 1.1's | +58.5 / +58.0 / +69.1 / +56.6 / +69.1 | 0 | +10.7 / +11.1 / +10.9 / +12.5 / +10.9 | 0 | 0 | | |
 | 2026-12-26 | grade_1ghz | rrd_redirector_g1000, rrd_ordering_g1000, queich_rrd_g1000 | make signoff-g1000 with --release, clean checkout of a6d036d: SIGNOFF PASS at all three under the release bars, own checks and flat timing pass, every figure as recorded, 133 min; tile mutants 27 of 30 by the locked bench | +44.5 / +21.6 / +45.2 | 0 | +14.2 / +13.8 / +11.2 | 0 | 0 | 18,928 / 56,870 / 16,412 placed | 2,578 / 8,793 / 2,153 cells |
 | 2026-12-26 | grade_1ghz | rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco, queich_rrd_eco | make signoff with --release, clean checkout of a6d036d: SIGNOFF PASS at all five under the release bars with release 1.1's figures, own checks, eco-share and flat timing pass, 179 min; 34 built files equal 1.1's | +58.5 / +58.0 / +69.1 / +56.6 / +69.1 | 0 | +10.7 / +11.1 / +10.9 / +12.5 / +10.9 | 0 | 0 | | |
+| 2026-12-27 | flat_timing_check | rrd_redirector, rrd_ordering, queich_rrd, rrd_redirector_eco, queich_rrd_eco | make signoff (no flags), fresh clone of 0bffac7 on a machine without a build: SIGNOFF PASS at all five with release 1.2's figures, no failed step, about 129 min | +58.5 / +58.0 / +69.1 / +56.6 / +69.1 | 0 | +10.7 / +11.1 / +10.9 / +12.5 / +10.9 | | | 18,060 / 53,474 / 15,673 / 18,288 / 15,673 placed | |
+| 2026-12-27 | flat_timing_check | rrd_redirector_g1000, rrd_ordering_g1000, queich_rrd_g1000 | make signoff-g1000 (no flags), fresh clone of 0bffac7, side by side with the above: SIGNOFF PASS at all three with release 1.2's figures, no failed step, about 112 min | +44.5 / +21.6 / +45.2 | 0 | +14.2 / +13.8 / +11.2 | | | 18,928 / 56,870 / 16,412 placed | |
+| 2026-12-27 | flat_timing_check | all levels | flat timing at 530f472 (SRAMs at 10%, every level's slack compared with zero) on the databases above: frozen / ECO'd / 1 GHz grade, both modes, SS and FF, all pass | +56.6 / +55.6 / +13.4 | 0 | +10.7 / +10.9 / +11.2 | | | | |
