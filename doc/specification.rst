@@ -1200,12 +1200,12 @@ own domain, because the ASAP7 scan flops have no asynchronous reset, so assertio
 synchronized too. The synchronizer output is sent to the other domain, where it passes
 another ``rrd_sync``, and reaches its own domain's logic through 2 more flops. For
 ``csr_rst_n`` the far end of every crossing is therefore held before the near end
-changes. For ``rst_n`` the ``clk`` side's crossing ends are reset 3 to 4 ``clk`` cycles
-after ``rst_n`` falls and the register side's 3 to 4 ``csr_clk`` cycles after that, so a
-transfer can be served on the ``clk`` side and then cut. The interface allows either
-outcome of such an access. The last flop has one copy per destination, six in the
-``clk`` domain (four redirectors, the ordering partition and the front end). The
-partitions take it as an ordinary synchronous input.
+changes. For ``rst_n`` the ``clk`` side's crossing ends are reset first, within 5
+``clk`` cycles of ``rst_n`` falling, and the register side's within 4 ``csr_clk`` cycles
+after that, so a transfer can be served on the ``clk`` side and then cut. The interface
+allows either outcome of such an access. The last flop has one copy per destination,
+six in the ``clk`` domain (four redirectors, the ordering partition and the front end).
+The partitions take it as an ordinary synchronous input.
 
 The ends of every crossing are reset while either domain is. The register values are
 reset only by ``csr_rst_n``. On the ``clk`` side ``rst_n`` resets every control bit and
